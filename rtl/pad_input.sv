@@ -1,0 +1,16 @@
+// ----------------------------------------------------------------------------
+// pad_input.sv
+// Input pad cell wrapper
+// ----------------------------------------------------------------------------
+
+module pad_input (
+  inout  wire  pad,
+  output logic core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (core)
+  );
+
+endmodule

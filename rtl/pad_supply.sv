@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// pad_supply.sv
+// Core and I/O supply pad cell wrapper
+// ----------------------------------------------------------------------------
+
+module pad_supply #(
+  parameter string KIND = "vdd"
+) ();
+
+  // Supply pads have no signal pin, so synthesis must keep them
+  if (KIND == "vdd") begin : g_vdd
+    (* keep *) sg13g2_IOPadVdd u_cell ();
+  end else if (KIND == "vss") begin : g_vss
+    (* keep *) sg13g2_IOPadVss u_cell ();
+  end else if (KIND == "iovdd") begin : g_iovdd
+    (* keep *) sg13g2_IOPadIOVdd u_cell ();
+  end else begin : g_iovss
+    (* keep *) sg13g2_IOPadIOVss u_cell ();
+  end
+
+endmodule
