@@ -26,4 +26,46 @@ module address_map
   output logic [DOWN_PORTS-1:0][6:0]             map_device_addr
 );
 
+  // --------------------------------------------------------------------------
+  // Per-port entries
+  // --------------------------------------------------------------------------
+
+  logic [DOWN_PORTS-1:0] real_q;
+
+  // The block has no scan enable, so its few flops use load enables instead
+  // of a clock gate.
+  for (genvar p = 0; p < DOWN_PORTS; p++) begin : g_port
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        map_valid[p]       <= 1'b0;
+        map_transparent[p] <= 1'b0;
+        map_owner_addr[p]  <= 7'd0;
+        map_device_addr[p] <= 7'd0;
+        real_q[p]          <= 1'b0;
+      end else if (invalidate[p]) begin
+        map_valid[p]       <= 1'b0;
+        map_transparent[p] <= 1'b0;
+      end else if (real_reset[p]) begin
+        map_valid[p]       <= 1'b1;
+        map_transparent[p] <= 1'b0;
+        map_owner_addr[p]  <= 7'd0;
+        map_device_addr[p] <= 7'd0;
+        real_q[p]          <= 1'b1;
+      end else if (emulated_reset[p]) begin
+        map_owner_addr[p]  <= 7'd0;
+        real_q[p]          <= 1'b0;
+      end else begin
+        if (set_address[p]) begin
+          map_owner_addr[p] <= set_address_value[p];
+        end
+        if (set_address[p] & real_q[p]) begin
+          map_device_addr[p] <= set_address_value[p];
+        end
+        if (set_transparent[p]) begin
+          map_transparent[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
 endmodule

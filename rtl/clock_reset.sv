@@ -28,4 +28,89 @@ module clock_reset
   output logic [DOWN_PORTS-1:0]                  overcurrent
 );
 
+  localparam int HOLD_CYCLES = 16;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  assign core_clk = clk_pad;
+
+  for (genvar k = 0; k < ULPI_PORTS; k++) begin : g_ulpi_clock
+    clock_mux u_mux (
+      .functional_clk (ulpi_clk_pad[k]),
+      .test_clk       (clk_pad),
+      .select_test    (test_mode),
+      .clk            (ulpi_clk[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+
+  reset_sync u_core_reset (
+    .clk         (core_clk),
+    .async_rst_n (rst_pad_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // ULPI domain resets
+  // --------------------------------------------------------------------------
+
+  for (genvar k = 0; k < ULPI_PORTS; k++) begin : g_domain
+    logic                           domain_hold;
+    logic [$clog2(HOLD_CYCLES)-1:0] hold_count;
+    logic                           domain_rst_n;
+
+    // Hold for 16 core cycles from the request
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        domain_hold <= 1'b0;
+        hold_count  <= '0;
+      end else if (domain_reset[k]) begin
+        domain_hold <= 1'b1;
+        hold_count  <= '0;
+      end else if (domain_hold) begin
+        hold_count <= hold_count + 1'b1;
+        if (hold_count == $clog2(HOLD_CYCLES)'(HOLD_CYCLES - 1)) begin
+          domain_hold <= 1'b0;
+        end
+      end
+    end
+
+    // The hold flop is on a scan chain, so it must not reach the domain reset during shift
+    assign domain_rst_n = rst_pad_n & ~(domain_hold & ~test_mode);
+
+    reset_sync u_ulpi_reset (
+      .clk         (ulpi_clk[k]),
+      .async_rst_n (domain_rst_n),
+      .test_mode   (test_mode),
+      .rst_n       (ulpi_rst_n[k])
+    );
+
+    // The core half falls with the ULPI reset and is released once that release is seen in the core
+    reset_sync u_port_core_reset (
+      .clk         (core_clk),
+      .async_rst_n (ulpi_rst_n[k]),
+      .test_mode   (test_mode),
+      .rst_n       (port_core_rst_n[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Overcurrent inputs
+  // --------------------------------------------------------------------------
+
+  for (genvar n = 0; n < DOWN_PORTS; n++) begin : g_overcurrent
+    synchronizer u_sync (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .async_in (~overcurrent_pad_n[n]),
+      .sync_out (overcurrent[n])
+    );
+  end
+
 endmodule

@@ -296,6 +296,7 @@ module hub_core
   logic [HOSTS-1:0][13:0]                microframe_count;
   logic [HOSTS-1:0]                      handover_request;
   logic [HOSTS-1:0][1:0]                 handover_port;
+  logic [HOSTS-1:0]                      handover_target;
   logic [HOSTS-1:0][ULPI_PORTS-1:0]      domain_reset_request;
   logic [HOSTS-1:0]                      host_reg_req;
   logic [HOSTS-1:0][2:0]                 host_reg_port;
@@ -574,6 +575,7 @@ module hub_core
     .microframe_count    (microframe_count[0]),
     .handover_request    (handover_request[0]),
     .handover_port       (handover_port[0]),
+    .handover_target     (handover_target[0]),
     .domain_reset        (domain_reset_request[0]),
     .reg_req             (host_reg_req[0]),
     .reg_port            (host_reg_port[0]),
@@ -618,6 +620,7 @@ module hub_core
     .microframe_count    (microframe_count[1]),
     .handover_request    (handover_request[1]),
     .handover_port       (handover_port[1]),
+    .handover_target     (handover_target[1]),
     .domain_reset        (domain_reset_request[1]),
     .reg_req             (host_reg_req[1]),
     .reg_port            (host_reg_port[1]),
@@ -969,6 +972,7 @@ module hub_core
     .rst_n                (core_rst_n),
     .handover_request     (handover_request),
     .handover_port        (handover_port),
+    .handover_target      (handover_target),
     .transparent          (map_transparent),
     .microframe_tick      (microframe_tick),
     .splits_pending       (splits_pending),

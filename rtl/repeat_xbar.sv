@@ -65,4 +65,150 @@ module repeat_xbar
   output logic [DOWN_PORTS-1:0]                  port_busy
 );
 
+  // --------------------------------------------------------------------------
+  // Receive stages
+  // --------------------------------------------------------------------------
+
+  logic [HOSTS-1:0]                      host_next_valid;
+  logic [HOSTS-1:0][ENTRY_BITS-1:0]      host_next_entry;
+  logic [HOSTS-1:0]                      host_issue;
+  logic [HOSTS-1:0][ENTRY_BITS-1:0]      host_entry;
+  logic [HOSTS-1:0]                      host_token_address;
+  logic [HOSTS-1:0]                      host_token_check;
+
+  logic [DOWN_PORTS-1:0]                 port_issue;
+  logic [DOWN_PORTS-1:0][ENTRY_BITS-1:0] port_entry;
+  logic [DOWN_PORTS-1:0]                 port_source_busy;
+
+  for (genvar h = 0; h < HOSTS; h++) begin : g_host_source
+    xbar_source #(
+      .UPSTREAM (1'b1)
+    ) u_source (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .present       (up_present[h]),
+      .rx_valid      (up_rx_valid[h]),
+      .rx_entry      (up_rx_entry[h]),
+      .next_valid    (host_next_valid[h]),
+      .next_entry    (host_next_entry[h]),
+      .issue         (host_issue[h]),
+      .entry         (host_entry[h]),
+      .token_address (host_token_address[h]),
+      .token_check   (host_token_check[h]),
+      .busy          ()
+    );
+  end
+
+  for (genvar p = 0; p < DOWN_PORTS; p++) begin : g_port_source
+    xbar_source #(
+      .UPSTREAM (1'b0)
+    ) u_source (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .present       (down_present[p]),
+      .rx_valid      (down_rx_valid[p]),
+      .rx_entry      (down_rx_entry[p]),
+      .next_valid    (),
+      .next_entry    (),
+      .issue         (port_issue[p]),
+      .entry         (port_entry[p]),
+      .token_address (),
+      .token_check   (),
+      .busy          (port_source_busy[p])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Downstream paths
+  // --------------------------------------------------------------------------
+
+  logic [DOWN_PORTS-1:0]                 port_path_busy;
+  logic [DOWN_PORTS-1:0]                 answer_host;
+
+  for (genvar p = 0; p < DOWN_PORTS; p++) begin : g_down_path
+    xbar_down_path u_path (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .host_next_valid    (host_next_valid),
+      .host_next_entry    (host_next_entry),
+      .host_issue         (host_issue),
+      .host_entry         (host_entry),
+      .host_token_address (host_token_address),
+      .host_token_check   (host_token_check),
+      .present            (down_present[p]),
+      .owner              (owner[p]),
+      .repeat_enable      ({repeat_enable[1][p], repeat_enable[0][p]}),
+      .sof_only           ({sof_only[1][p], sof_only[0][p]}),
+      .map_valid          (map_valid[p]),
+      .map_transparent    (map_transparent[p]),
+      .map_owner_addr     (map_owner_addr[p]),
+      .map_device_addr    (map_device_addr[p]),
+      .cache_abort        (cache_abort[p]),
+      .cache_mask_ep0     (cache_mask_ep0[p]),
+      .tt_valid           (tt_down_valid[p]),
+      .tt_entry           (tt_down_entry[p]),
+      .tt_ready           (tt_down_ready[p]),
+      .tx_valid           (down_tx_valid[p]),
+      .tx_entry           (down_tx_entry[p]),
+      .tx_ready           (down_tx_ready[p]),
+      .device_issue       (port_issue[p]),
+      .device_entry       (port_entry[p]),
+      .busy               (port_path_busy[p]),
+      .answer_host        (answer_host[p])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Upstream paths
+  // --------------------------------------------------------------------------
+
+  logic [HOSTS-1:0][DOWN_PORTS-1:0]      host_cache_ready;
+  logic [HOSTS-1:0][DOWN_PORTS-1:0]      host_tt_ready;
+  logic [HOSTS-1:0][DOWN_PORTS-1:0]      host_port_inject;
+
+  for (genvar h = 0; h < HOSTS; h++) begin : g_up_path
+    xbar_up_path #(
+      .HOST (h[0])
+    ) u_path (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .present       (up_present[h]),
+      .port_issue    (port_issue),
+      .port_entry    (port_entry),
+      .owner         (owner),
+      .answer_host   (answer_host),
+      .repeat_enable (repeat_enable[h]),
+      .hc_valid      (hc_valid[h]),
+      .hc_entry      (hc_entry[h]),
+      .hc_ready      (hc_ready[h]),
+      .cache_valid   (cache_valid),
+      .cache_entry   (cache_entry),
+      .cache_ready   (host_cache_ready[h]),
+      .tt_valid      (tt_up_valid),
+      .tt_entry      (tt_up_entry),
+      .tt_ready      (host_tt_ready[h]),
+      .tx_valid      (up_tx_valid[h]),
+      .tx_entry      (up_tx_entry[h]),
+      .tx_ready      (up_tx_ready[h]),
+      .port_inject   (host_port_inject[h])
+    );
+  end
+
+  // Only the path of the port's owner drives these readies
+  assign cache_ready = host_cache_ready[0] | host_cache_ready[1];
+  assign tt_up_ready = host_tt_ready[0] | host_tt_ready[1];
+
+  // --------------------------------------------------------------------------
+  // Port activity
+  // --------------------------------------------------------------------------
+
+  assign port_busy = port_path_busy
+                   | port_source_busy
+                   | host_port_inject[0]
+                   | host_port_inject[1];
+
 endmodule

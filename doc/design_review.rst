@@ -1,0 +1,192 @@
+==========================
+Fujisawa-HUB Design Review
+==========================
+
+1. Plan review
+==============
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it. Each fault below was shown with its failing case and the plan was corrected. The
+table gives the case in the chip's own terms, its severity, the fix, and the bench run or flow run
+that covers it. The status column is filled in from the results of those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 31 14 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - Port d1's ULPI domain is reset alone while its TX FIFO holds entries. The core half keeps
+       its pointers, the synchronized pointer jumps by several Gray steps, and after the release
+       the port sends stale entries with a data byte where the PID belongs. The RX FIFO replays
+       stale bytes to the owner the same way.
+     - The domain reset also resets the core half of the port's FIFOs and both pointer
+       synchronizers. The core half is released after the ULPI release is synchronized back, and
+       until the link is ready the crossbar treats the port as absent and aborts a packet in
+       progress.
+     - test=domain_reset
+     - not run
+   * - R2
+     - high
+     - Host B owns port 3 and is unplugged or suspended. Host A's request is acknowledged, and the
+       switch waits for an SOF from B that never comes.
+     - The boundary comes from the releasing host's microframe timer, which keeps counting
+       microframes without SOFs.
+     - test=handover
+     - not run
+   * - R3
+     - high
+     - Host A gave port 1's device address 3, and host B's device on port 3 also has address 3.
+       After port 1 moves to B, B's IN to address 3 reaches both devices and their data collide.
+       Recomputing the CRC5 after a rewrite would also turn a token with a CRC5 error into a good
+       one.
+     - The address map holds the owner's address and the device's own address of each port.
+       Other addresses are replaced by one the device does not hold, and the CRC5 is corrected by
+       the CRC of the address difference.
+     - test=handover (colliding addresses), test=errors (bad CRC5 after rewrite)
+     - not run
+   * - R4
+     - high
+     - After a handover B's SET_CONFIGURATION is answered from the cache and never reaches the
+       device, which keeps A's data toggles. B's first bulk OUT is acknowledged and discarded, and
+       its first IN is dropped as a repeat. Answering and forwarding a request gives two
+       handshakes.
+     - The hub answers only the port reset, GET_DESCRIPTOR and SET_ADDRESS, and forwards nothing
+       it answers. Every other request is forwarded with the address rewritten.
+     - test=handover (bulk OUT and IN after handover, toggles and handshakes checked)
+     - not run
+   * - R5
+     - high
+     - After port 3 moves to B, the device is swapped or an overcurrent cycles its power. B's reset
+       is emulated and GET_DESCRIPTOR returns the old device's descriptors, so the port is dead
+       for B.
+     - A disconnect, an overcurrent or a power-off invalidates the port's cache and map entries,
+       after which the reset is real and the enumeration is captured again.
+     - test=disconnect
+     - not run
+   * - R6
+     - high
+     - Host A owns a high-speed disk on port 1 and a full-speed keyboard on port 3. A's high-speed
+       packets also enter port 3's TX FIFO, which overflows, and a port in reset and chirp
+       receives SOFs.
+     - Each port has a repeat enable, set by its owner only while the port is enabled at high
+       speed and not in reset or suspend. Full- and low-speed ports are reached through their
+       translators only.
+     - test=translator
+     - not run
+   * - R7
+     - high
+     - A releases port 3 while its full-speed IN split runs on the translator. The map switches at
+       A's SOF inside the transfer, A's complete split no longer reaches the translator, the data
+       is lost and the device's toggle has advanced.
+     - From the acknowledgement on, the releasing host's new start splits are refused. The switch
+       waits for a boundary with none of its splits held, and after eight boundaries the rest are
+       dropped and answered with ERR.
+     - ``make model`` (both Murphi models), test=handover_splits
+     - not run
+   * - R8
+     - medium
+     - A full-speed keyboard on port 3 is handed to B. B enumerates it through splits, but the cache
+       answers as a high-speed function would while the translator also acknowledges the start
+       split, so the enumeration fails.
+     - On full- and low-speed ports the translator gives the cached answers as complete split
+       results and rewrites the addresses of the tokens it issues.
+     - test=translator
+     - not run
+   * - R9
+     - medium
+     - Three rows of 191.34 um macros between 140 um bands leave 218 um channels. After the 40 um
+       halos the channels hold about 590,000 um2 for about 448,000 um2 of logic, 76% local
+       density, while the spine stays at 18%.
+     - Both hub controllers are placed in the spine, which brings channels and spine to about 50%.
+     - placement run (local density of channels and spine, global route overflow)
+     - not run
+   * - R10
+     - high
+     - TXCMD is sent on the first entry. Entries 16.667 ns apart reach the core 17.4 or 8.7 ns
+       apart, so byte 2 can be a cycle late at the destination, and two PHYs 500 ppm apart drift a
+       byte over a 1,027-byte packet. The packet underruns.
+     - TXCMD waits for three entries, the FIFO read is merged into the first crossbar stage, and
+       the path's clock gates open from the source's DIR. The latency comes to 183.2 ns. The
+       threshold is derived again with bit stuffing in the Fujisawa-HUB Specification, section
+       4.3.
+     - test=latency (both directions, worst phase, PHY clocks 500 ppm apart, stuffing-heavy data)
+     - not run
+   * - R11
+     - high
+     - Units are gated as a whole, but in idle the five PHY clocks run, each link samples DIR and
+       each microframe timer counts every cycle, so those gates stay open and idle comes to about
+       72% of full load.
+     - Pad registers, the DIR and NXT monitor, pointer synchronizers and timers sit on small
+       ungated branches, and the rest is gated by direction and activity.
+     - test=idle and test=workload (idle ratio), clock report of every gate
+     - not run
+
+The budgets that the review recomputed and found closing were the ULPI output path, ULPI input
+setup and hold, the SRAM read path, SRAM hold buffering, core clock insertion, pad pitch and static
+IR drop. Their derivations are in the Fujisawa-HUB Specification, section 8, and their figures are
+estimates until the flow runs confirm them.
+
+2. Handover review
+==================
+
+A second review worked the handover and the cached enumeration through concrete cases after the
+plan had been fixed. Its cases and their outcomes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 31 14 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - high
+     - After the switch the device gets no SOFs while the new owner debounces the connect, so a
+       high-speed device suspends or resets.
+     - From the switch until the new owner enables the port, the new owner's SOFs alone are passed
+       to the port (``sof_only``). SOFs timed by the hub for a silent new owner are not provided.
+     - test=handover
+     - hub-timed SOFs: not built yet
+   * - S2
+     - high
+     - The crossbar forwards a SETUP before it knows whether the cache answers it, so the device
+       would act on a request the hub also answers.
+     - The cache aborts the forwarded DATA0 before its end so the device drops it, acknowledges the
+       SETUP itself and keeps the transfer's later endpoint 0 tokens from the device.
+     - test=handover (no duplicate handshake, device sees no answered request)
+     - not run
+   * - S3
+     - medium
+     - With a valid cache entry a host could never really reset a faulty device.
+     - A port reset is emulated only from the switch until the new owner's first
+       SET_CONFIGURATION completes. Later resets are real and invalidate the entry.
+     - test=handover (reset after configuration is real)
+     - not run
+   * - S4
+     - high
+     - A descriptor that the first host never read has no cached answer.
+     - The cache answers only when it holds every byte requested. Otherwise the request is
+       forwarded to the device's own address, requests to address 0 before SET_ADDRESS included.
+     - test=handover (descriptor not read by the first owner)
+     - not run
+   * - S5
+     - medium
+     - A ULPI domain reset during a transmit could leave its PHY transmitting.
+     - STP is set to 1 asynchronously by the reset and stays high for two cycles after the
+       release.
+     - test=domain_reset
+     - not run
+
+The protocol models found eight further cases in the handover and split rules. They and the rules
+that fixed them are in the Fujisawa-HUB Specification, section 9.3, and each is a case of
+test=handover or test=handover_splits.

@@ -1,0 +1,201 @@
+// ----------------------------------------------------------------------------
+// xbar_up_path.sv
+// Crossbar transmit path into one upstream port
+// ----------------------------------------------------------------------------
+
+module xbar_up_path
+  import hub_pkg::*;
+#(
+  parameter bit HOST = 1'b0
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  present,
+
+  // Downstream stages
+  input  logic [DOWN_PORTS-1:0]                 port_issue,
+  input  logic [DOWN_PORTS-1:0][ENTRY_BITS-1:0] port_entry,
+  input  logic [DOWN_PORTS-1:0]                 owner,
+  input  logic [DOWN_PORTS-1:0]                 answer_host,
+  input  logic [DOWN_PORTS-1:0]                 repeat_enable,
+
+  // Injected packets
+  input  logic                                  hc_valid,
+  input  logic [ENTRY_BITS-1:0]                 hc_entry,
+  output logic                                  hc_ready,
+  input  logic [DOWN_PORTS-1:0]                 cache_valid,
+  input  logic [DOWN_PORTS-1:0][ENTRY_BITS-1:0] cache_entry,
+  output logic [DOWN_PORTS-1:0]                 cache_ready,
+  input  logic [DOWN_PORTS-1:0]                 tt_valid,
+  input  logic [DOWN_PORTS-1:0][ENTRY_BITS-1:0] tt_entry,
+  output logic [DOWN_PORTS-1:0]                 tt_ready,
+
+  // Transmit stream
+  output logic                                  tx_valid,
+  output logic [ENTRY_BITS-1:0]                 tx_entry,
+  input  logic                                  tx_ready,
+
+  output logic [DOWN_PORTS-1:0]                 port_inject
+);
+
+  // --------------------------------------------------------------------------
+  // Sources, in priority order
+  // --------------------------------------------------------------------------
+
+  // Index 0 to 2 repeat the ports, 3 is the hub controller, 4 to 6 the
+  // caches and 7 to 9 the translators.
+  localparam int SOURCES = 10;
+  localparam int REPEATS = 3;
+
+  logic [SOURCES-1:0]                 source_valid;
+  logic [SOURCES-1:0][ENTRY_BITS-1:0] source_entry;
+  logic [SOURCES-1:0]                 eligible;
+  logic [SOURCES-1:0]                 first;
+
+  logic [DOWN_PORTS-1:0]              owned;
+  logic [DOWN_PORTS-1:0]              answered;
+
+  for (genvar p = 0; p < DOWN_PORTS; p++) begin : g_owned
+    assign owned[p]    = owner[p] == HOST;
+    assign answered[p] = answer_host[p] == HOST;
+  end
+
+  assign source_valid = {tt_valid, cache_valid, hc_valid, port_issue};
+  assign source_entry = {tt_entry, cache_entry, hc_entry, port_entry};
+  assign eligible     = {owned, owned, 1'b1, answered & repeat_enable};
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_first
+    assign first[i] = source_valid[i] & eligible[i] & (source_entry[i][9:8] == TAG_FIRST);
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet ownership of the port
+  // --------------------------------------------------------------------------
+
+  logic [SOURCES-1:0] grant_q;
+  logic               cut_q;
+  logic               lost_q;
+  logic               out_valid_q;
+  logic               open;
+  logic               slot_free;
+  logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] start;
+  logic [SOURCES-1:0] active;
+  logic               active_repeat;
+  logic               active_valid;
+  logic [ENTRY_BITS-1:0] active_entry;
+  logic               active_end;
+  logic               active_accept;
+
+  assign open      = |grant_q;
+  assign slot_free = ~out_valid_q | tx_ready;
+
+  // Repeated responses have the lowest indices, so they win over every
+  // injector when both would start
+  assign request = {SOURCES{~open & present}} & first;
+
+  always_comb begin
+    start = '0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (request[i] & slot_free) begin
+        start    = '0;
+        start[i] = 1'b1;
+      end
+    end
+  end
+
+  assign active        = start | grant_q;
+  assign active_repeat = |active[REPEATS-1:0];
+
+  always_comb begin
+    active_valid = 1'b0;
+    active_entry = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      active_valid = active_valid | (active[i] & source_valid[i]);
+      active_entry = active_entry | ({ENTRY_BITS{active[i]}} & source_entry[i]);
+    end
+  end
+
+  assign active_end    = active_entry[9:8] == TAG_END;
+  assign active_accept = active_valid & (active_repeat | slot_free | ~present);
+
+  // Injectors see ready while the port is absent, so their packets drain
+  always_comb begin
+    hc_ready    = ~present | start[3] | (grant_q[3] & slot_free);
+    cache_ready = '0;
+    tt_ready    = '0;
+    for (int p = 0; p < DOWN_PORTS; p++) begin
+      cache_ready[p] = (owned[p] & ~present) | start[4+p] | (grant_q[4+p] & slot_free);
+      tt_ready[p]    = (owned[p] & ~present) | start[7+p] | (grant_q[7+p] & slot_free);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      cut_q   <= 1'b0;
+      lost_q  <= 1'b0;
+    end else begin
+      if (|start) begin
+        grant_q <= start;
+        cut_q   <= 1'b0;
+        lost_q  <= 1'b0;
+      end else if (active_accept & active_end) begin
+        grant_q <= '0;
+      end else if (open & ~present) begin
+        cut_q   <= 1'b1;
+      end else if (active_repeat & active_valid & ~slot_free) begin
+        lost_q  <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  logic                  load;
+  logic [ENTRY_BITS-1:0] load_entry;
+  logic                  out_clk;
+  logic [ENTRY_BITS-1:0] out_entry_q;
+
+  assign load = present & ~cut_q & active_valid & slot_free
+              & ~(active_repeat & lost_q & ~active_end);
+
+  // Received end status becomes a transmit end, with only the abort kept
+  always_comb begin
+    load_entry = active_entry;
+    if (active_repeat & active_end) begin
+      load_entry[7:0] = {7'b0000000, active_entry[END_RX_ERROR] | lost_q};
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_entry_q <= '0;
+    end else begin
+      out_entry_q <= load_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= present & (load | (out_valid_q & ~tx_ready));
+    end
+  end
+
+  assign tx_valid    = out_valid_q;
+  assign tx_entry    = out_entry_q;
+  assign port_inject = grant_q[6:4] | grant_q[9:7];
+
+endmodule
