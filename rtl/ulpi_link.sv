@@ -496,9 +496,22 @@ module ulpi_link
     end
   end
 
-  // The data pads are released in the cycle DIR rises, before the state machine sees it
-  assign ulpi_data_out = data_out;
-  assign ulpi_data_oe  = drive & ~ulpi_dir;
+  // The link owns the bus while DIR is low, except in the turnaround cycle
+  // after DIR falls, and drives 00 between transfers as ULPI requires. The
+  // data pads are released in the cycle DIR rises, before the state machine
+  // sees it.
+  logic dir_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_last <= 1'b1;
+    end else begin
+      dir_last <= ulpi_dir;
+    end
+  end
+
+  assign ulpi_data_out = data_out & {8{drive}};
+  assign ulpi_data_oe  = (drive | ~dir_last) & ~ulpi_dir;
   assign ulpi_stp      = stp;
 
   // --------------------------------------------------------------------------
