@@ -1,0 +1,11 @@
+run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+1,01_bringup.rst,98,82,0,repair,none,0,none,not routed,not routed,13064,31.3,empty units; both die floors bind
+2,,15236,12341,2855,repair,0.197,0,0.035,not routed,not routed,286439,42.0,partial RTL; die floors bind
+3,03_die_sizing.rst,55747,38513,8781,repair,-0.075,-0.288,0.040,not routed,not routed,925574,52.3,first full netlist; die from area
+4,04_check_floorplan_bad_input.rst,55747,38513,8781,check,,,,,,,,damaged copy of run 3; check fails on 8 rules
+5,05_mode_pins_and_names.rst,54806,37435,7848,repair,-0.124,-0.912,0.041,0 (global route probe),not routed,864598,52.4,mode pins buffered; flops named
+6,07_density_and_rebuffer_chains.rst,54648,37339,7842,repair,-0.278,-4.153,0.035,not routed,not routed,863161,52.4,placement density 0.60
+7,07_density_and_rebuffer_chains.rst,54648,37339,7842,repair,-0.679,-1.229,0.043,not routed,not routed,,,scratch; run 6 netlist at density 0.70; 32-link rebuffer chain
+8,08_placed_figures.rst,55337,37792,7869,repair,-0.157,-2.125,0.036,0 (global route probe),not routed,867330,52.4,density 0.70; rebuffer chains removed
+9,08_placed_figures.rst,55337,37792,7869,repair,-0.440,-0.900,0.040,not routed,not routed,,,scratch; extra setup pass after hold repair; not taken
+10,08_placed_figures.rst,55186,37694,7894,repair,-0.074,-0.193,0.032,not routed,not routed,869566,52.3,final scripts; RTL of that moment
