@@ -1,0 +1,2184 @@
+// ----------------------------------------------------------------------------
+// fujisawa_hub_tb.sv
+// Self-checking chip testbench at the pads
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module fujisawa_hub_tb;
+
+  import hub_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Chip pins
+  // --------------------------------------------------------------------------
+
+  logic       clk;
+  logic       rst_n;
+  logic       test_mode;
+  logic       scan_en;
+  logic [3:1] overcurrent_n;
+  wire  [3:1] port_power;
+
+  wire        ua_clk;
+  wire  [7:0] ua_data;
+  wire        ua_dir;
+  wire        ua_nxt;
+  wire        ua_stp;
+  wire        ub_clk;
+  wire  [7:0] ub_data;
+  wire        ub_dir;
+  wire        ub_nxt;
+  wire        ub_stp;
+  wire        d1_clk;
+  wire  [7:0] d1_data;
+  wire        d1_dir;
+  wire        d1_nxt;
+  wire        d1_stp;
+  wire        d2_clk;
+  wire  [7:0] d2_data;
+  wire        d2_dir;
+  wire        d2_nxt;
+  wire        d2_stp;
+  wire        d3_clk;
+  wire  [7:0] d3_data;
+  wire        d3_dir;
+  wire        d3_nxt;
+  wire        d3_stp;
+
+  fujisawa_hub dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .overcurrent_n (overcurrent_n),
+    .port_power    (port_power),
+    .ulpi_ua_clk   (ua_clk),
+    .ulpi_ua_data  (ua_data),
+    .ulpi_ua_dir   (ua_dir),
+    .ulpi_ua_nxt   (ua_nxt),
+    .ulpi_ua_stp   (ua_stp),
+    .ulpi_ub_clk   (ub_clk),
+    .ulpi_ub_data  (ub_data),
+    .ulpi_ub_dir   (ub_dir),
+    .ulpi_ub_nxt   (ub_nxt),
+    .ulpi_ub_stp   (ub_stp),
+    .ulpi_d1_clk   (d1_clk),
+    .ulpi_d1_data  (d1_data),
+    .ulpi_d1_dir   (d1_dir),
+    .ulpi_d1_nxt   (d1_nxt),
+    .ulpi_d1_stp   (d1_stp),
+    .ulpi_d2_clk   (d2_clk),
+    .ulpi_d2_data  (d2_data),
+    .ulpi_d2_dir   (d2_dir),
+    .ulpi_d2_nxt   (d2_nxt),
+    .ulpi_d2_stp   (d2_stp),
+    .ulpi_d3_clk   (d3_clk),
+    .ulpi_d3_data  (d3_data),
+    .ulpi_d3_dir   (d3_dir),
+    .ulpi_d3_nxt   (d3_nxt),
+    .ulpi_d3_stp   (d3_stp)
+  );
+
+  // --------------------------------------------------------------------------
+  // Hosts, devices and checks
+  // --------------------------------------------------------------------------
+
+  usb_host_model u_host_a (
+    .ulpi_clk  (ua_clk),
+    .ulpi_data (ua_data),
+    .ulpi_dir  (ua_dir),
+    .ulpi_nxt  (ua_nxt),
+    .ulpi_stp  (ua_stp)
+  );
+
+  usb_host_model u_host_b (
+    .ulpi_clk  (ub_clk),
+    .ulpi_data (ub_data),
+    .ulpi_dir  (ub_dir),
+    .ulpi_nxt  (ub_nxt),
+    .ulpi_stp  (ub_stp)
+  );
+
+  usb_device_model u_device1 (
+    .ulpi_clk  (d1_clk),
+    .ulpi_data (d1_data),
+    .ulpi_dir  (d1_dir),
+    .ulpi_nxt  (d1_nxt),
+    .ulpi_stp  (d1_stp),
+    .vbus      (port_power[1])
+  );
+
+  usb_device_model u_device2 (
+    .ulpi_clk  (d2_clk),
+    .ulpi_data (d2_data),
+    .ulpi_dir  (d2_dir),
+    .ulpi_nxt  (d2_nxt),
+    .ulpi_stp  (d2_stp),
+    .vbus      (port_power[2])
+  );
+
+  usb_device_model u_device3 (
+    .ulpi_clk  (d3_clk),
+    .ulpi_data (d3_data),
+    .ulpi_dir  (d3_dir),
+    .ulpi_nxt  (d3_nxt),
+    .ulpi_stp  (d3_stp),
+    .vbus      (port_power[3])
+  );
+
+  bench_checks u_checks ();
+
+  // --------------------------------------------------------------------------
+  // Core clock and reset
+  // --------------------------------------------------------------------------
+
+  real core_period = 8.696;
+  bit  core_running = 1'b0;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.696;
+    wait (core_running);
+    forever begin
+      #(core_period / 2.0) clk = 1'b1;
+      #(core_period / 2.0) clk = 1'b0;
+    end
+  end
+
+  // Core cycles to nanoseconds
+  function automatic real cycles(input real count);
+    return count * core_period;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host dispatch
+  // --------------------------------------------------------------------------
+
+  localparam int RESULT_OK      = 0;
+  localparam int RESULT_STALL   = 1;
+  localparam int RESULT_TIMEOUT = 2;
+  localparam int RESULT_ERROR   = 3;
+
+  task automatic host_control(input int h, input int address, input bytes_t setup, input bytes_t out_data,
+                              output int result, output bytes_t in_data);
+    if (h == HOST_A) u_host_a.control(address, setup, out_data, result, in_data);
+    else             u_host_b.control(address, setup, out_data, result, in_data);
+  endtask
+
+  task automatic host_out(input int h, input byte unsigned token_pid, input int address, input int endpoint,
+                          input byte unsigned data_pid, input bytes_t payload,
+                          output byte unsigned handshake_pid, output bit got);
+    if (h == HOST_A) u_host_a.out_transaction(token_pid, address, endpoint, data_pid, payload, handshake_pid, got);
+    else             u_host_b.out_transaction(token_pid, address, endpoint, data_pid, payload, handshake_pid, got);
+  endtask
+
+  task automatic host_in(input int h, input int address, input int endpoint, input bit acknowledge,
+                         output bytes_t answer, output bit got);
+    if (h == HOST_A) u_host_a.in_transaction(address, endpoint, acknowledge, answer, got);
+    else             u_host_b.in_transaction(address, endpoint, acknowledge, answer, got);
+  endtask
+
+  task automatic host_split(input int h, input bit complete, input int port, input int endpoint_type,
+                            input byte unsigned token_pid, input int address, input int endpoint,
+                            input bit with_data, input bytes_t data, output bytes_t answer, output bit got);
+    if (h == HOST_A) u_host_a.split_transaction(complete, hub_address[h], port + 1, endpoint_type, token_pid,
+                                                address, endpoint, with_data, data, answer, got);
+    else             u_host_b.split_transaction(complete, hub_address[h], port + 1, endpoint_type, token_pid,
+                                                address, endpoint, with_data, data, answer, got);
+  endtask
+
+  function automatic string host_name(input int h);
+    return h == HOST_A ? "host A" : "host B";
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Device access by port
+  // --------------------------------------------------------------------------
+
+  function automatic int device_address(input int p);
+    case (p)
+      0:       return u_device1.address;
+      1:       return u_device2.address;
+      default: return u_device3.address;
+    endcase
+  endfunction
+
+  function automatic int device_configuration(input int p);
+    case (p)
+      0:       return u_device1.configuration;
+      1:       return u_device2.configuration;
+      default: return u_device3.configuration;
+    endcase
+  endfunction
+
+  function automatic bytes_t device_descriptor(input int p);
+    case (p)
+      0:       return u_device1.device_descriptor();
+      1:       return u_device2.device_descriptor();
+      default: return u_device3.device_descriptor();
+    endcase
+  endfunction
+
+  function automatic bytes_t device_configuration_descriptor(input int p);
+    case (p)
+      0:       return u_device1.configuration_descriptor();
+      1:       return u_device2.configuration_descriptor();
+      default: return u_device3.configuration_descriptor();
+    endcase
+  endfunction
+
+  function automatic int device_capability(input int p);
+    case (p)
+      0:       return u_device1.capability;
+      1:       return u_device2.capability;
+      default: return u_device3.capability;
+    endcase
+  endfunction
+
+  function automatic int device_resets(input int p);
+    case (p)
+      0:       return u_device1.resets;
+      1:       return u_device2.resets;
+      default: return u_device3.resets;
+    endcase
+  endfunction
+
+  function automatic int device_requests(input int p);
+    case (p)
+      0:       return u_device1.requests.size();
+      1:       return u_device2.requests.size();
+      default: return u_device3.requests.size();
+    endcase
+  endfunction
+
+  function automatic bytes_t device_request(input int p, input int index);
+    case (p)
+      0:       return u_device1.requests[index];
+      1:       return u_device2.requests[index];
+      default: return u_device3.requests[index];
+    endcase
+  endfunction
+
+  function automatic int device_bulk_out_count(input int p);
+    case (p)
+      0:       return u_device1.bulk_out.size();
+      1:       return u_device2.bulk_out.size();
+      default: return u_device3.bulk_out.size();
+    endcase
+  endfunction
+
+  function automatic bytes_t device_bulk_out(input int p, input int index);
+    case (p)
+      0:       return u_device1.bulk_out[index];
+      1:       return u_device2.bulk_out[index];
+      default: return u_device3.bulk_out[index];
+    endcase
+  endfunction
+
+  function automatic int device_bulk_in_sent(input int p);
+    case (p)
+      0:       return u_device1.bulk_in_sent;
+      1:       return u_device2.bulk_in_sent;
+      default: return u_device3.bulk_in_sent;
+    endcase
+  endfunction
+
+  function automatic bytes_t device_bulk_in_payload(input int p, input int n);
+    case (p)
+      0:       return u_device1.bulk_in_payload(n);
+      1:       return u_device2.bulk_in_payload(n);
+      default: return u_device3.bulk_in_payload(n);
+    endcase
+  endfunction
+
+  function automatic int device_interrupt_sent(input int p);
+    case (p)
+      0:       return u_device1.interrupt_sent;
+      1:       return u_device2.interrupt_sent;
+      default: return u_device3.interrupt_sent;
+    endcase
+  endfunction
+
+  function automatic bytes_t device_interrupt_payload(input int p, input int n);
+    case (p)
+      0:       return u_device1.interrupt_payload(n);
+      1:       return u_device2.interrupt_payload(n);
+      default: return u_device3.interrupt_payload(n);
+    endcase
+  endfunction
+
+  function automatic int device_duplicates(input int p);
+    case (p)
+      0:       return u_device1.duplicates;
+      1:       return u_device2.duplicates;
+      default: return u_device3.duplicates;
+    endcase
+  endfunction
+
+  task automatic plug(input int p, input bit value);
+    case (p)
+      0:       u_device1.plugged = value;
+      1:       u_device2.plugged = value;
+      default: u_device3.plugged = value;
+    endcase
+  endtask
+
+  // PHY register as the bench's PHY model holds it, ULPI port k = ua, ub, d1, d2, d3
+  function automatic byte unsigned phy_register(input int k, input int address);
+    case (k)
+      0:       return u_host_a.u_phy.register_read(address);
+      1:       return u_host_b.u_phy.register_read(address);
+      2:       return u_device1.u_phy.register_read(address);
+      3:       return u_device2.u_phy.register_read(address);
+      default: return u_device3.u_phy.register_read(address);
+    endcase
+  endfunction
+
+  function automatic int phy_writes(input int k);
+    case (k)
+      0:       return u_host_a.u_phy.register_writes;
+      1:       return u_host_b.u_phy.register_writes;
+      2:       return u_device1.u_phy.register_writes;
+      3:       return u_device2.u_phy.register_writes;
+      default: return u_device3.u_phy.register_writes;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Requests
+  // --------------------------------------------------------------------------
+
+  function automatic bytes_t get_descriptor(input int kind, input int length);
+    return setup_bytes(8'h80, REQ_GET_DESCRIPTOR, kind << 8, 0, length);
+  endfunction
+
+  function automatic bytes_t port_feature(input bit set, input int p, input int feature);
+    return setup_bytes(8'h23, set ? REQ_SET_FEATURE : REQ_CLEAR_FEATURE, feature, p + 1, 0);
+  endfunction
+
+  function automatic bytes_t port_get_status(input int p);
+    return setup_bytes(8'hA3, REQ_GET_STATUS, 0, p + 1, 4);
+  endfunction
+
+  function automatic bytes_t vendor_out(input byte unsigned request, input int value, input int index);
+    return setup_bytes(8'h40, request, value, index, 0);
+  endfunction
+
+  function automatic bytes_t vendor_in(input byte unsigned request, input int value, input int index);
+    return setup_bytes(8'hC0, request, value, index, 1);
+  endfunction
+
+  // A request to host h's hub, checked against the model; returns the result
+  task automatic do_hub_request(input int h, input bytes_t setup, output int result, output bytes_t data);
+    bytes_t expected;
+    int     kind;
+    kind = hub_answer(h, setup, expected);
+    if ({setup[0], setup[1]} == {8'hC0, VENDOR_PHY_READ} && kind == ANSWER_DATA) begin
+      expected = '{phy_register(setup[4], setup[2] & 8'h3F)};
+    end
+    host_control(h, hub_address[h], setup, nothing(), result, data);
+    if (kind == ANSWER_STALL) begin
+      u_checks.check(result == RESULT_STALL,
+                     $sformatf("%s: hub request %s must STALL, result %0d", host_name(h), show(setup), result));
+    end else begin
+      u_checks.check(result == RESULT_OK,
+                     $sformatf("%s: hub request %s failed, result %0d", host_name(h), show(setup), result));
+      if (result == RESULT_OK) begin
+        u_checks.check_bytes(data, expected, $sformatf("%s: answer to %s", host_name(h), show(setup)));
+        hub_request_done(h, setup);
+      end
+    end
+  endtask
+
+  task automatic hub(input int h, input bytes_t setup);
+    int     result;
+    bytes_t data;
+    hub_request(h, setup, result, data);
+  endtask
+
+  task automatic check_port_status(input int h, input int p);
+    hub(h, port_get_status(p));
+  endtask
+
+  // Poll GET_STATUS of port p deadline it reads after; every answer previous must read as the model
+  task automatic do_wait_port_status(input int h, input int p, input logic [31:0] after, input real timeout,
+                                  output real seen_at);
+    logic [31:0] previous;
+    logic [31:0] word;
+    int          result;
+    bytes_t      data;
+    real         limit;
+    limit   = $realtime + timeout;
+    seen_at = -1.0;
+    previous  = port_status(h, p);
+    while ($realtime < limit) begin
+      host_control(h, hub_address[h], port_get_status(p), nothing(), result, data);
+      u_checks.check(result == RESULT_OK && data.size() == 4,
+                     $sformatf("%s: GET_STATUS port %0d failed, result %0d", host_name(h), p + 1, result));
+      if (result != RESULT_OK || data.size() != 4) return;
+      word = {data[3], data[2], data[1], data[0]};
+      if (word == after) begin
+        seen_at = $realtime;
+        return;
+      end
+      u_checks.check(word == previous, $sformatf("%s: port %0d status %08h, expected %08h or then %08h",
+                                               host_name(h), p + 1, word, previous, after));
+      if (word != previous) return;
+      #(2000.0);
+    end
+    u_checks.fail($sformatf("%s: port %0d status never read %08h", host_name(h), p + 1, after));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status change endpoint
+  // --------------------------------------------------------------------------
+
+  byte unsigned status_toggle[2] = '{DATA0, DATA0};
+
+  // Poll endpoint 1 deadline it reports a change of port p
+  task automatic do_wait_change(input int h, input int p, input real timeout, output real seen_at);
+    bytes_t answer;
+    bit     got;
+    real    limit;
+    limit   = $realtime + timeout;
+    seen_at = -1.0;
+    while ($realtime < limit) begin
+      host_in(h, hub_address[h], 1, 1'b1, answer, got);
+      u_checks.check(got, $sformatf("%s: no answer from the status change endpoint", host_name(h)));
+      if (!got) return;
+      if (answer.size() == 1 && answer[0] == NAK) begin
+        #(2000.0);
+        continue;
+      end
+      u_checks.check(answer.size() == 4 && packet_good(answer) && answer[0] == status_toggle[h],
+                     $sformatf("%s: status change answer %s, expected one byte in PID %02h", host_name(h),
+                               show(answer), status_toggle[h]));
+      if (answer.size() != 4) return;
+      status_toggle[h] = status_toggle[h] == DATA0 ? DATA1 : DATA0;
+      if (answer[1][p + 1]) begin
+        u_checks.check_value(answer[1], change_bitmap(h), $sformatf("%s: status change bitmap", host_name(h)));
+        seen_at = $realtime;
+        return;
+      end
+      #(2000.0);
+    end
+    u_checks.fail($sformatf("%s: no change reported for port %0d", host_name(h), p + 1));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Hub enumeration
+  // --------------------------------------------------------------------------
+
+  task automatic do_enumerate_hub(input int h, input int address, input int reset_microframes);
+    bytes_t device;
+    int     result;
+    bytes_t data;
+
+    hub(h, get_descriptor(1, 64));
+    hub(h, setup_bytes(8'h00, REQ_SET_ADDRESS, address, 0, 0));
+    u_checks.check_value(hub_address[h], address, $sformatf("%s: hub address", host_name(h)));
+    hub(h, get_descriptor(1, 18));
+    hub(h, get_descriptor(2, 9));
+    hub(h, get_descriptor(2, 255));
+    hub(h, setup_bytes(8'hA0, REQ_GET_DESCRIPTOR, 16'h2900, 0, 71));
+    hub(h, setup_bytes(8'h80, REQ_GET_STATUS, 0, 0, 2));
+    hub(h, get_descriptor(3, 255));
+    hub(h, setup_bytes(8'h00, REQ_SET_CONFIGURATION, 1, 0, 0));
+    hub(h, setup_bytes(8'h80, REQ_GET_CONFIGURATION, 0, 0, 1));
+    hub(h, setup_bytes(8'hA0, REQ_GET_STATUS, 0, 0, 4));
+    hub(h, vendor_out(VENDOR_SET_RESET_LENGTH, reset_microframes, 0));
+  endtask
+
+  task automatic do_power_ports(input int h);
+    for (int p = 0; p < PORTS; p++) hub(h, port_feature(1'b1, p, FEATURE_PORT_POWER));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Port reset and device enumeration
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] status_after_reset(input int h, input int p);
+    logic [31:0] word;
+    word = port_status(h, p);
+    word[STATUS_RESET]            = 1'b0;
+    word[STATUS_ENABLE]           = connected[p];
+    word[16 + CHANGE_RESET]       = 1'b1;
+    word[STATUS_HIGH_SPEED]       = speed[p] == SPEED_HIGH;
+    word[STATUS_LOW_SPEED]        = speed[p] == SPEED_LOW;
+    return word;
+  endfunction
+
+  task automatic reset_port(input int h, input int p);
+    real started;
+    real finished;
+    real length_ns;
+    int  resets_before;
+    bit  emulated;
+    resets_before = device_resets(p);
+    emulated      = emulating[p];
+    hub(h, port_feature(1'b1, p, FEATURE_PORT_RESET));
+    started = $realtime;
+    wait_port_status(h, p, status_after_reset(h, p), 12.0e6, finished);
+    if (finished < 0) return;
+    model_reset_done(h, p);
+
+    // Length from the request to the status read, within a microframe and the polling step
+    length_ns = reset_length[h] * 125000.0;
+    u_checks.check(finished - started > length_ns - 126000.0 && finished - started < length_ns + 130000.0,
+                   $sformatf("%s: port %0d reset took %0.0f ns for %0d microframes", host_name(h), p + 1,
+                             finished - started, reset_length[h]));
+    if (emulated) begin
+      u_checks.check_value(device_resets(p), resets_before,
+                           $sformatf("port %0d: an emulated reset reached the device", p + 1));
+    end else begin
+      u_checks.check_value(device_resets(p), resets_before + 1,
+                           $sformatf("port %0d: a real reset must reach the device once", p + 1));
+    end
+    hub(h, port_feature(1'b0, p, FEATURE_C_PORT_RESET));
+    check_port_status(h, p);
+  endtask
+
+  // Host-side data toggles per host, address and endpoint
+  byte unsigned host_out_toggle[2][128][16];
+  byte unsigned host_in_toggle[2][128][16];
+
+  function automatic void host_toggles_reset(input int h, input int address);
+    for (int e = 0; e < 16; e++) begin
+      host_out_toggle[h][address][e] = DATA0;
+      host_in_toggle[h][address][e]  = DATA0;
+    end
+  endfunction
+
+  // A control transfer to the device on port p, direct at high speed or through splits
+  task automatic device_control(input int h, input int p, input int address, input bytes_t setup,
+                                output int result, output bytes_t data);
+    if (speed[p] == SPEED_HIGH) host_control(h, address, setup, nothing(), result, data);
+    else split_control(h, p, address, setup, result, data);
+  endtask
+
+  task automatic do_enumerate_device(input int h, input int p, input int address);
+    int     result;
+    bytes_t data;
+    int     requests_before;
+    bit     cached;
+
+    reset_port(h, p);
+    cached          = emulating[p];
+    requests_before = device_requests(p);
+
+    device_control(h, p, 0, get_descriptor(1, 64), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: GET_DESCRIPTOR of port %0d's device", host_name(h), p + 1));
+    u_checks.check_bytes(data, device_descriptor(p), $sformatf("%s: device descriptor on port %0d", host_name(h), p + 1));
+
+    device_control(h, p, 0, setup_bytes(8'h00, REQ_SET_ADDRESS, address, 0, 0), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: SET_ADDRESS %0d on port %0d", host_name(h), address, p + 1));
+    model_set_address(p, address);
+    if (!cached) begin
+      u_checks.check_value(device_address(p), address, $sformatf("port %0d: device address", p + 1));
+    end
+
+    device_control(h, p, address, get_descriptor(2, 255), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: configuration descriptor on port %0d", host_name(h), p + 1));
+    u_checks.check_bytes(data, device_configuration_descriptor(p),
+                         $sformatf("%s: configuration descriptor on port %0d", host_name(h), p + 1));
+
+    // Answered requests never reach a device that is already enumerated
+    if (cached) begin
+      u_checks.check_value(device_requests(p), requests_before,
+                           $sformatf("port %0d: cached requests reached the device", p + 1));
+    end
+
+    device_control(h, p, address, setup_bytes(8'h00, REQ_SET_CONFIGURATION, 1, 0, 0), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: SET_CONFIGURATION on port %0d", host_name(h), p + 1));
+    model_set_configuration(p, 1);
+    host_toggles_reset(h, address);
+    u_checks.check_value(device_configuration(p), 1, $sformatf("port %0d: device configuration", p + 1));
+    if (cached) begin
+      // SET_CONFIGURATION must be forwarded, so that the device resets its toggles
+      u_checks.check_value(device_requests(p), requests_before + 1,
+                           $sformatf("port %0d: SET_CONFIGURATION must reach the device once", p + 1));
+    end
+  endtask
+
+  // Attach a device and see the owner's hub report it
+  task automatic do_attach_device(input int p);
+    real seen;
+    int  h;
+    h = owner[p];
+    plug(p, 1'b1);
+    model_connect(p, device_capability(p) == SPEED_HIGH ? SPEED_HIGH : SPEED_FULL);
+    wait_change(h, p, 60000.0, seen);
+    check_port_status(h, p);
+    hub(h, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
+    check_port_status(h, p);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Split control transfers
+  // --------------------------------------------------------------------------
+
+  task automatic split_stage(input int h, input int p, input int endpoint_type, input byte unsigned token_pid,
+                             input int address, input int endpoint, input bit with_data, input bytes_t data,
+                             output bytes_t answer, output int result);
+    if (h == HOST_A) u_host_a.split_stage(hub_address[h], p + 1, endpoint_type, token_pid, address, endpoint,
+                                          with_data, data, answer, result);
+    else             u_host_b.split_stage(hub_address[h], p + 1, endpoint_type, token_pid, address, endpoint,
+                                          with_data, data, answer, result);
+  endtask
+
+  task automatic split_control(input int h, input int p, input int address, input bytes_t setup,
+                               output int result, output bytes_t data);
+    if (h == HOST_A) u_host_a.split_control(hub_address[h], p + 1, address, setup, result, data);
+    else             u_host_b.split_control(hub_address[h], p + 1, address, setup, result, data);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bulk and interrupt transfers
+  // --------------------------------------------------------------------------
+
+  // After a reset window a host and its device may disagree on one toggle, as after a lost handshake
+  bit in_resync[2]  = '{1'b0, 1'b0};
+  bit out_resync[2] = '{1'b0, 1'b0};
+
+  // Bulk OUT of one packet, checked at the device
+  task automatic do_bulk_out(input int h, input int p, input int address, input bytes_t payload);
+    byte unsigned handshake_pid;
+    bit           got;
+    int           previous;
+    int           attempt;
+    previous  = device_bulk_out_count(p);
+    attempt = 0;
+    do begin
+      host_out(h, OUT, address, 1, host_out_toggle[h][address][1], payload, handshake_pid, got);
+      attempt++;
+    end while (got && handshake_pid == NAK && attempt < 20);
+    u_checks.check(got && handshake_pid == ACK,
+                   $sformatf("%s: bulk OUT to %0d on port %0d answered %02h", host_name(h), address, p + 1, handshake_pid));
+    if (got && handshake_pid == ACK) begin
+      host_out_toggle[h][address][1] = host_out_toggle[h][address][1] == DATA0 ? DATA1 : DATA0;
+      u_checks.check_value(device_bulk_out_count(p), previous + 1,
+                           $sformatf("port %0d: bulk OUT payloads taken by the device", p + 1));
+      if (device_bulk_out_count(p) == previous + 1) begin
+        u_checks.check_bytes(device_bulk_out(p, previous), payload, $sformatf("port %0d: bulk OUT payload", p + 1));
+      end
+    end
+  endtask
+
+  // Bulk IN of one packet, checked against the device's serial
+  task automatic do_bulk_in(input int h, input int p, input int address);
+    bytes_t answer;
+    bit     got;
+    int     serial;
+    serial = device_bulk_in_sent(p);
+    host_in(h, address, 2, 1'b1, answer, got);
+    u_checks.check(got, $sformatf("%s: bulk IN from %0d on port %0d not answered", host_name(h), address, p + 1));
+    if (!got) return;
+    if (in_resync[h] && packet_good(answer) && answer[0] != host_in_toggle[h][address][2]) begin
+      // A repeat of data whose ACK was lost: acknowledged and dropped, as USB asks
+      in_resync[h] = 1'b0;
+      u_checks.note($sformatf("%s: repeated bulk IN from port %0d dropped after the reset window", host_name(h), p + 1));
+      #(300.0);
+      return;
+    end
+    in_resync[h] = 1'b0;
+    u_checks.check_value(answer[0], host_in_toggle[h][address][2],
+                         $sformatf("%s: bulk IN toggle from port %0d", host_name(h), p + 1));
+    u_checks.check(packet_good(answer), $sformatf("%s: bulk IN packet from port %0d is corrupted", host_name(h), p + 1));
+    if (answer[0] == host_in_toggle[h][address][2] && packet_good(answer)) begin
+      u_checks.check_bytes(payload_of(answer), device_bulk_in_payload(p, serial),
+                           $sformatf("%s: bulk IN payload from port %0d", host_name(h), p + 1));
+      host_in_toggle[h][address][2] = host_in_toggle[h][address][2] == DATA0 ? DATA1 : DATA0;
+    end
+    #(300.0);
+    u_checks.check_value(device_bulk_in_sent(p), serial + 1,
+                         $sformatf("port %0d: the host's ACK of bulk IN must reach the device", p + 1));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Chip start-up
+  // --------------------------------------------------------------------------
+
+  // PHY clock offsets in ppm and phases in ns, ULPI ports ua, ub, d1, d2, d3
+  real phy_ppm[5]   = '{ 150.0, -200.0, -250.0,  100.0, -50.0};
+  real phy_phase[5] = '{   0.0,    5.3,   11.1,    2.7,   8.4};
+
+  task automatic configure_phys();
+    u_host_a.name       = "host A";
+    u_host_a.host       = HOST_A;
+    u_host_a.u_phy.name = "ulpi_ua";
+    u_host_b.name       = "host B";
+    u_host_b.host       = HOST_B;
+    u_host_b.u_phy.name = "ulpi_ub";
+    u_host_b.frame      = 1000;
+    u_device1.name       = "device 1";
+    u_device1.identity   = 1;
+    u_device1.u_phy.name = "ulpi_d1";
+    u_device2.name       = "device 2";
+    u_device2.identity   = 2;
+    u_device2.u_phy.name = "ulpi_d2";
+    u_device3.name       = "device 3";
+    u_device3.identity   = 3;
+    u_device3.u_phy.name = "ulpi_d3";
+
+    u_host_a.u_phy.ppm      = phy_ppm[0];
+    u_host_a.u_phy.phase_ns = phy_phase[0];
+    u_host_b.u_phy.ppm      = phy_ppm[1];
+    u_host_b.u_phy.phase_ns = phy_phase[1];
+    u_device1.u_phy.ppm      = phy_ppm[2];
+    u_device1.u_phy.phase_ns = phy_phase[2];
+    u_device2.u_phy.ppm      = phy_ppm[3];
+    u_device2.u_phy.phase_ns = phy_phase[3];
+    u_device3.u_phy.ppm      = phy_ppm[4];
+    u_device3.u_phy.phase_ns = phy_phase[4];
+    u_host_a.u_phy.upstream = 1'b1;
+    u_host_b.u_phy.upstream = 1'b1;
+  endtask
+
+  task automatic start_clocks();
+    u_host_a.u_phy.running  = 1'b1;
+    u_host_b.u_phy.running  = 1'b1;
+    u_device1.u_phy.running = 1'b1;
+    u_device2.u_phy.running = 1'b1;
+    u_device3.u_phy.running = 1'b1;
+    core_running            = 1'b1;
+  endtask
+
+  // The start-up register writes of one link, checked in order
+  task automatic check_startup(input int k, input int first_write, input real timeout);
+    int  addresses[$];
+    int  values[$];
+    real limit;
+    limit = $realtime + timeout;
+    if (k < 2) begin
+      addresses = '{6'h04};
+      values    = '{8'h40};
+    end else begin
+      addresses = '{6'h0A, 6'h04};
+      values    = '{8'h06, 8'h45};
+    end
+    while ($realtime < limit && phy_writes(k) < first_write + addresses.size()) #(20.0);
+    u_checks.check(phy_writes(k) >= first_write + addresses.size(),
+                   $sformatf("ULPI port %0d: start-up register writes missing (%0d seen)", k, phy_writes(k) - first_write));
+    for (int i = 0; i < addresses.size() && first_write + i < phy_writes(k); i++) begin
+      int address;
+      int value;
+      case (k)
+        0:       begin address = u_host_a.u_phy.write_address[first_write + i];  value = u_host_a.u_phy.write_value[first_write + i];  end
+        1:       begin address = u_host_b.u_phy.write_address[first_write + i];  value = u_host_b.u_phy.write_value[first_write + i];  end
+        2:       begin address = u_device1.u_phy.write_address[first_write + i]; value = u_device1.u_phy.write_value[first_write + i]; end
+        3:       begin address = u_device2.u_phy.write_address[first_write + i]; value = u_device2.u_phy.write_value[first_write + i]; end
+        default: begin address = u_device3.u_phy.write_address[first_write + i]; value = u_device3.u_phy.write_value[first_write + i]; end
+      endcase
+      u_checks.check_value(address, addresses[i], $sformatf("ULPI port %0d: start-up write %0d address", k, i));
+      u_checks.check_value(value, values[i], $sformatf("ULPI port %0d: start-up write %0d value", k, i));
+    end
+  endtask
+
+  task automatic start_chip();
+    configure_phys();
+    model_reset();
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    overcurrent_n = 3'b111;
+    rst_n         = 1'b0;
+    start_clocks();
+    #(400.0);
+    rst_n = 1'b1;
+    fork
+      check_startup(0, 0, 3000.0);
+      check_startup(1, 0, 3000.0);
+      check_startup(2, 0, 3000.0);
+      check_startup(3, 0, 3000.0);
+      check_startup(4, 0, 3000.0);
+    join
+    u_checks.check_value(port_power, 3'b000, "port power after reset");
+  endtask
+
+  // Both hubs enumerated and powered, with a short port reset
+  task automatic start_hubs();
+    fork
+      enumerate_hub(HOST_A, 1, 1);
+      enumerate_hub(HOST_B, 1, 1);
+    join
+    fork
+      power_ports(HOST_A);
+      power_ports(HOST_B);
+    join
+    #(200.0);
+    u_checks.check_value(port_power, 3'b111, "port power once host A powers its ports");
+    fork
+      for (int p = 0; p < PORTS; p++) check_port_status(HOST_A, p);
+      for (int p = 0; p < PORTS; p++) check_port_status(HOST_B, p);
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: enumeration and PHY register access
+  // --------------------------------------------------------------------------
+
+  task automatic run_enumerate();
+    int     result;
+    bytes_t data;
+
+    start_chip();
+    start_hubs();
+
+    // Host B's view of a port it does not own has no effect on the pin
+    hub(HOST_B, port_feature(1'b0, 0, FEATURE_PORT_POWER));
+    #(200.0);
+    u_checks.check_value(port_power, 3'b111, "host B cannot power off host A's port");
+    check_port_status(HOST_B, 0);
+    hub(HOST_B, port_feature(1'b1, 0, FEATURE_PORT_POWER));
+
+    // Requests the hub refuses
+    hub(HOST_A, get_descriptor(6, 10));
+    hub(HOST_A, setup_bytes(8'hA3, REQ_GET_STATUS, 0, 4, 4));
+    hub(HOST_A, setup_bytes(8'h00, REQ_SET_CONFIGURATION, 2, 0, 0));
+    hub(HOST_A, setup_bytes(8'h23, REQ_SET_FEATURE, 9, 1, 0));
+    hub(HOST_B, vendor_in(VENDOR_GET_OWNER, 0, 0));
+
+    // A device through the hub
+    attach_device(0);
+    enumerate_device(HOST_A, 0, 5);
+    for (int i = 0; i < 4; i++) bulk_out(HOST_A, 0, 5, pattern(100 + i, 64 * (i + 1), 0));
+    for (int i = 0; i < 3; i++) bulk_in(HOST_A, 0, 5);
+
+    // PHY register access: own ports, foreign ports refused
+    hub(HOST_A, vendor_out(VENDOR_PHY_WRITE, {6'h16, 8'hA5}, 2));
+    u_checks.check_value(phy_register(2, 6'h16), 8'hA5, "PHY_WRITE reaches the scratch register of d1");
+    hub(HOST_A, vendor_in(VENDOR_PHY_READ, 6'h16, 2));
+    hub(HOST_A, vendor_out(VENDOR_PHY_WRITE, {6'h18, 8'h0F}, 2));
+    u_checks.check_value(phy_register(2, 6'h16), 8'hA0, "PHY_WRITE to the clear address of the scratch register");
+    hub(HOST_A, vendor_in(VENDOR_PHY_READ, 6'h16, 2));
+    hub(HOST_A, vendor_in(VENDOR_PHY_READ, 6'h00, 0));
+    hub(HOST_A, vendor_in(VENDOR_PHY_READ, 6'h01, 0));
+    hub(HOST_B, vendor_in(VENDOR_PHY_READ, 6'h02, 1));
+    hub(HOST_B, vendor_out(VENDOR_PHY_WRITE, {6'h16, 8'h3C}, 1));
+    u_checks.check_value(phy_register(1, 6'h16), 8'h3C, "PHY_WRITE reaches the scratch register of ub");
+    hub(HOST_A, vendor_in(VENDOR_PHY_READ, 6'h16, 1));
+    hub(HOST_B, vendor_out(VENDOR_PHY_WRITE, {6'h16, 8'h11}, 2));
+    u_checks.check_value(phy_register(2, 6'h16), 8'hA0, "a refused PHY_WRITE leaves d1 alone");
+    hub(HOST_B, vendor_in(VENDOR_PHY_READ, 6'h16, 3));
+
+    // Both hosts at once on their own hubs
+    fork
+      for (int i = 0; i < 4; i++) hub(HOST_A, vendor_in(VENDOR_PHY_READ, 6'h04, 3));
+      for (int i = 0; i < 4; i++) hub(HOST_B, vendor_in(VENDOR_PHY_READ, 6'h04, 1));
+    join
+
+    // Bulk traffic after the register accesses
+    for (int i = 0; i < 2; i++) bulk_out(HOST_A, 0, 5, pattern(200 + i, 512, 0));
+    bulk_in(HOST_A, 0, 5);
+    check_port_status(HOST_A, 0);
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Pad logs by ULPI port k = ua, ub, d1, d2, d3
+  // --------------------------------------------------------------------------
+
+  function automatic int rx_count(input int k);
+    case (k)
+      0:       return u_host_a.u_phy.rx_first_time.size();
+      1:       return u_host_b.u_phy.rx_first_time.size();
+      2:       return u_device1.u_phy.rx_first_time.size();
+      3:       return u_device2.u_phy.rx_first_time.size();
+      default: return u_device3.u_phy.rx_first_time.size();
+    endcase
+  endfunction
+
+  function automatic bytes_t rx_packet(input int k, input int i);
+    case (k)
+      0:       return u_host_a.u_phy.rx_log[i];
+      1:       return u_host_b.u_phy.rx_log[i];
+      2:       return u_device1.u_phy.rx_log[i];
+      3:       return u_device2.u_phy.rx_log[i];
+      default: return u_device3.u_phy.rx_log[i];
+    endcase
+  endfunction
+
+  function automatic real rx_time(input int k, input int i);
+    case (k)
+      0:       return u_host_a.u_phy.rx_first_time[i];
+      1:       return u_host_b.u_phy.rx_first_time[i];
+      2:       return u_device1.u_phy.rx_first_time[i];
+      3:       return u_device2.u_phy.rx_first_time[i];
+      default: return u_device3.u_phy.rx_first_time[i];
+    endcase
+  endfunction
+
+  function automatic int tx_count(input int k);
+    case (k)
+      0:       return u_host_a.u_phy.tx_count;
+      1:       return u_host_b.u_phy.tx_count;
+      2:       return u_device1.u_phy.tx_count;
+      3:       return u_device2.u_phy.tx_count;
+      default: return u_device3.u_phy.tx_count;
+    endcase
+  endfunction
+
+  function automatic bytes_t tx_packet(input int k, input int i);
+    case (k)
+      0:       return u_host_a.u_phy.tx_packets[i];
+      1:       return u_host_b.u_phy.tx_packets[i];
+      2:       return u_device1.u_phy.tx_packets[i];
+      3:       return u_device2.u_phy.tx_packets[i];
+      default: return u_device3.u_phy.tx_packets[i];
+    endcase
+  endfunction
+
+  function automatic real tx_time(input int k, input int i);
+    case (k)
+      0:       return u_host_a.u_phy.tx_time[i];
+      1:       return u_host_b.u_phy.tx_time[i];
+      2:       return u_device1.u_phy.tx_time[i];
+      3:       return u_device2.u_phy.tx_time[i];
+      default: return u_device3.u_phy.tx_time[i];
+    endcase
+  endfunction
+
+  function automatic bit tx_aborted(input int k, input int i);
+    case (k)
+      0:       return u_host_a.u_phy.tx_aborted[i];
+      1:       return u_host_b.u_phy.tx_aborted[i];
+      2:       return u_device1.u_phy.tx_aborted[i];
+      3:       return u_device2.u_phy.tx_aborted[i];
+      default: return u_device3.u_phy.tx_aborted[i];
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Path scoreboard
+  // --------------------------------------------------------------------------
+
+  // Packets presented at source pad k in [start, finish] against those sent at destination pad d, in order.
+  // Downstream paths (port >= 0) expect every packet with the port's address rewrite.
+  function automatic void do_score(input int k, input int d, input int port, input real start, input real finish,
+                                inout longint offered, inout longint delivered, inout real worst,
+                                input bit report);
+    int     j;
+    int     missing;
+    bytes_t expected;
+    bytes_t seen;
+    bit     found;
+    missing = 0;
+    j = 0;
+    while (j < tx_count(d) && tx_time(d, j) < start) j++;
+    for (int i = 0; i < rx_count(k); i++) begin
+      if (rx_time(k, i) < start || rx_time(k, i) > finish) continue;
+      expected = rx_packet(k, i);
+      if (port >= 0) expected = rewrite_token(port, expected, 1'b0);
+      offered += expected.size();
+      found = 1'b0;
+      for (int m = j; m < tx_count(d) && m < j + 12; m++) begin
+        seen = tx_packet(d, m);
+        if (!tx_aborted(d, m) && same(seen, expected) && tx_time(d, m) > rx_time(k, i)) begin
+          delivered += expected.size();
+          if (tx_time(d, m) - rx_time(k, i) > worst) worst = tx_time(d, m) - rx_time(k, i);
+          j = m + 1;
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        missing++;
+        if (report && missing <= 4) begin
+          $display("%0t path %0d->%0d: packet presented at %0.1f ns not delivered: %s", $realtime, k, d,
+                   rx_time(k, i), show(expected));
+          if (j < tx_count(d)) begin
+            $display("  next at the destination, %0.1f ns: %s", tx_time(d, j), show(tx_packet(d, j)));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Common set-ups
+  // --------------------------------------------------------------------------
+
+  // Device addresses as each host assigns them
+  int address_of[2][PORTS] = '{'{2, 3, 4}, '{2, 3, 2}};
+
+  task automatic start_sofs();
+    u_host_a.sof_enable = 1'b1;
+    u_host_b.sof_enable = 1'b1;
+  endtask
+
+  // Host A enumerates the devices on the given ports
+  task automatic enumerate_ports(input bit [2:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        attach_device(p);
+        enumerate_device(HOST_A, p, address_of[HOST_A][p]);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Handover
+  // --------------------------------------------------------------------------
+
+  real handover_worst = 0.0;
+
+  // Releasing host's first microframe boundary after a time, from its SOFs or its free-running timer
+  function automatic real boundary_after(input int h, input real after_time, input real reset_release);
+    real last;
+    real step;
+    last = reset_release;
+    if (h == HOST_A) begin
+      foreach (u_host_a.sof_times[i]) begin
+        if (u_host_a.sof_times[i] > after_time) return u_host_a.sof_times[i];
+        last = u_host_a.sof_times[i];
+      end
+    end else begin
+      foreach (u_host_b.sof_times[i]) begin
+        if (u_host_b.sof_times[i] > after_time) return u_host_b.sof_times[i];
+        last = u_host_b.sof_times[i];
+      end
+    end
+    step = cycles(MICROFRAME_CYCLES);
+    while (last <= after_time) last += step;
+    return last - step * 0.01;
+  endfunction
+
+  real reset_release_time = 0.0;
+
+  // Handover of port p requested by host requester; returns the microframes the new owner took
+  task automatic do_handover(input int requester, input int p, input real ready_after, output int microframes);
+    int          releasing;
+    int          taking;
+    real         acknowledged;
+    real         change;
+    real         seen;
+    logic [31:0] after;
+    releasing = owner[p];
+    taking    = 1 - releasing;
+    microframes = 99;
+
+    hub(requester, vendor_out(VENDOR_HANDOVER, 0, p + 1));
+    acknowledged = $realtime;
+    u_checks.check(pending[p], $sformatf("handover of port %0d by %s refused", p + 1, host_name(requester)));
+    if (!pending[p]) return;
+    hub(requester, vendor_in(VENDOR_GET_OWNER, 0, 0));
+
+    // The new owner sees an attach, with a connection change when a device is there
+    after = 32'h0;
+    after[STATUS_POWER]           = power[taking][p];
+    after[STATUS_CONNECTION]      = connected[p];
+    after[STATUS_OVERCURRENT]     = overcurrent[p];
+    after[16 + CHANGE_CONNECTION] = connected[p];
+    wait_port_status(taking, p, after, 1.5e6, seen);
+    if (seen < 0) return;
+    model_handover_switch(p);
+
+    // The switch is made at the releasing host's boundary, once its open work is done
+    change = boundary_after(releasing, acknowledged > ready_after ? acknowledged : ready_after, reset_release_time);
+    u_checks.check(seen > change - 2000.0,
+                   $sformatf("port %0d changed owner at %0.0f ns, before the releasing host's boundary at %0.0f ns",
+                             p + 1, seen, change));
+    microframes = taking == HOST_A ? u_host_a.microframes_between(change, seen)
+                                   : u_host_b.microframes_between(change, seen);
+    u_checks.note($sformatf("port %0d to %s: boundary %0.0f ns, connected seen %0.0f ns, %0d microframes",
+                            p + 1, host_name(taking), change, seen, microframes));
+    if (microframes > handover_worst) handover_worst = microframes;
+    u_checks.check(microframes <= 2, $sformatf("port %0d: new owner saw the connection after %0d microframes",
+                                               p + 1, microframes));
+
+    // Releasing host sees the detach, the owner byte follows
+    check_port_status(releasing, p);
+    check_port_status(taking, p);
+    hub(requester, vendor_in(VENDOR_GET_OWNER, 0, 0));
+    hub(taking, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
+    hub(releasing, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
+    check_port_status(releasing, p);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic workload_host(input int h, input bit [2:0] ports, input real deadline);
+    int n;
+    n = 0;
+    while ($realtime < deadline) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p] || $realtime >= deadline) continue;
+        bulk_out(h, p, address_of[h][p], pattern(h * 1000 + p * 100 + n, 512, n % 3));
+        bulk_in(h, p, address_of[h][p]);
+      end
+      n++;
+    end
+  endtask
+
+  task automatic run_workload();
+    int     microframes;
+    real    start;
+    real    finish;
+    longint offered[5];
+    longint delivered[5];
+    real    worst;
+    real    ratio;
+    real    slowest;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    start_sofs();
+    enumerate_ports(3'b111);
+    handover(HOST_A, 2, 0.0, microframes);
+    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+
+    // All five ports at once, OUT and IN of 512 bytes
+    u_host_a.guard_time = 60.0;
+    u_host_b.guard_time = 60.0;
+    start  = $realtime;
+    finish = start + 200000.0;
+    u_checks.figure("workload_start_ns", start);
+    fork
+      workload_host(HOST_A, 3'b011, finish);
+      workload_host(HOST_B, 3'b100, finish);
+    join
+    #(3000.0);
+    finish = $realtime;
+    u_checks.figure("workload_end_ns", finish);
+
+    for (int k = 0; k < 5; k++) begin
+      offered[k]   = 0;
+      delivered[k] = 0;
+    end
+    worst = 0.0;
+    score(0, 2, 0, start, finish - 3000.0, offered[2], delivered[2], worst, 1'b1);
+    score(0, 3, 1, start, finish - 3000.0, offered[3], delivered[3], worst, 1'b1);
+    score(1, 4, 2, start, finish - 3000.0, offered[4], delivered[4], worst, 1'b1);
+    score(2, 0, -1, start, finish - 3000.0, offered[0], delivered[0], worst, 1'b1);
+    score(3, 0, -1, start, finish - 3000.0, offered[0], delivered[0], worst, 1'b1);
+    score(4, 1, -1, start, finish - 3000.0, offered[1], delivered[1], worst, 1'b1);
+
+    slowest = 480.0;
+    for (int k = 0; k < 5; k++) begin
+      ratio = offered[k] > 0 ? 480.0 * real'(delivered[k]) / real'(offered[k]) : 0.0;
+      u_checks.note($sformatf("ULPI port %0d: %0d of %0d bytes delivered", k, delivered[k], offered[k]));
+      u_checks.check(offered[k] > 5000, $sformatf("ULPI port %0d carried only %0d bytes", k, offered[k]));
+      if (ratio < slowest) slowest = ratio;
+    end
+    u_checks.check(slowest >= 480.0, $sformatf("slowest port delivered %0.1f Mb/s of 480", slowest));
+    u_checks.figure("port_mbps", slowest);
+    u_checks.figure("workload_repeat_latency_ns", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: idle with SOFs only
+  // --------------------------------------------------------------------------
+
+  task automatic run_idle();
+    int     microframes;
+    real    start;
+    real    finish;
+    longint offered;
+    longint delivered;
+    real    worst;
+    int     sofs_a;
+    int     sofs_b;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    start_sofs();
+    enumerate_ports(3'b111);
+    handover(HOST_A, 2, 0.0, microframes);
+    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+
+    // Idle window of 30,000 core cycles, opened just after an SOF of host A
+    sofs_a = u_host_a.sofs_sent;
+    wait (u_host_a.sofs_sent > sofs_a);
+    #(1000.0);
+    sofs_a = u_host_a.sofs_sent;
+    sofs_b = u_host_b.sofs_sent;
+    start  = $realtime;
+    u_checks.figure("idle_start_ns", start);
+    #(cycles(30000));
+    finish = $realtime;
+    u_checks.figure("idle_end_ns", finish);
+    u_checks.check(u_host_a.sofs_sent - sofs_a >= 2, "host A sent two SOFs in the idle window");
+    u_checks.check(u_host_b.sofs_sent - sofs_b >= 2, "host B sent two SOFs in the idle window");
+
+    // Every SOF reaches the owner's devices and nothing else moves
+    for (int p = 0; p < PORTS; p++) begin
+      offered   = 0;
+      delivered = 0;
+      worst     = 0.0;
+      score(owner[p], p + 2, p, start, finish - 2000.0, offered, delivered, worst, 1'b1);
+      u_checks.check(offered > 0 && delivered == offered,
+                     $sformatf("port %0d: %0d of %0d SOF bytes delivered in idle", p + 1, delivered, offered));
+    end
+    u_checks.check_value(u_host_a.unsolicited + u_host_b.unsolicited, 0, "packets toward the hosts in idle");
+
+    // The devices still answer after the idle window
+    bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(7, 64, 0));
+    bulk_in(HOST_B, 2, address_of[HOST_B][2]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: repeat latency
+  // --------------------------------------------------------------------------
+
+  task automatic run_latency();
+    real    start;
+    real    finish;
+    longint offered;
+    longint delivered;
+    real    down_worst;
+    real    up_worst;
+    int     out_count;
+
+    // Host and device PHYs 500 ppm apart
+    phy_ppm[0] = 250.0;
+    phy_ppm[2] = -250.0;
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    enumerate_ports(3'b001);
+
+    // Bit-stuffing payloads of 0xFF slow both ends alike; the drift sweeps every clock phase
+    u_device1.in_kind   = 1;
+    u_device1.in_length = 512;
+    u_host_a.guard_time = 100.0;
+    start = $realtime;
+    out_count = 0;
+    while ($realtime < start + 80000.0) begin
+      bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(out_count, 31 + (out_count % 7) * 73, 1 + out_count % 2));
+      bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+      out_count++;
+    end
+    #(2000.0);
+    finish = $realtime;
+
+    offered    = 0;
+    delivered  = 0;
+    down_worst = 0.0;
+    score(0, 2, 0, start, finish - 2000.0, offered, delivered, down_worst, 1'b1);
+    u_checks.check(offered > 0 && delivered == offered,
+                   $sformatf("downstream: %0d of %0d bytes delivered", delivered, offered));
+    offered   = 0;
+    delivered = 0;
+    up_worst  = 0.0;
+    score(2, 0, -1, start, finish - 2000.0, offered, delivered, up_worst, 1'b1);
+    u_checks.check(offered > 0 && delivered == offered,
+                   $sformatf("upstream: %0d of %0d bytes delivered", delivered, offered));
+    u_checks.note($sformatf("%0d transfers, worst %0.1f ns down and %0.1f ns up", out_count, down_worst, up_worst));
+    u_checks.check(u_device1.aborted_packets == 0, "no packet to device 1 was aborted");
+    u_checks.check(down_worst <= 200.0 && up_worst <= 200.0,
+                   $sformatf("repeat latency %0.1f ns down, %0.1f ns up, bound 200 ns", down_worst, up_worst));
+    u_checks.figure("repeat_latency_ns", down_worst > up_worst ? down_worst : up_worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: handover, colliding addresses and toggles
+  // --------------------------------------------------------------------------
+
+  task automatic run_handover();
+    int microframes;
+    int duplicates_before;
+    int requests_before;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    start_sofs();
+    enumerate_ports(3'b111);
+
+    // Host B's own device on port 3 takes address 3, the address host A gave port 2's device
+    handover(HOST_A, 2, 0.0, microframes);
+    address_of[HOST_B][2] = 3;
+    enumerate_device(HOST_B, 2, 3);
+
+    // Toggles on port 1 advanced by host A, then port 1 goes to host B too
+    bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(11, 100, 0));
+    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+    handover(HOST_A, 0, 0.0, microframes);
+    address_of[HOST_B][0] = 4;
+    requests_before = device_requests(0);
+    enumerate_device(HOST_B, 0, 4);
+
+    // Toggles start again at DATA0 on both ends, with one handshake for each packet
+    duplicates_before = device_duplicates(0);
+    for (int i = 0; i < 3; i++) bulk_out(HOST_B, 0, 4, pattern(300 + i, 200, 0));
+    for (int i = 0; i < 3; i++) bulk_in(HOST_B, 0, 4);
+    u_checks.check_value(device_duplicates(0), duplicates_before, "port 1: repeated toggles after handover");
+
+    // Colliding address 3: each host reaches only its own device
+    for (int i = 0; i < 2; i++) begin
+      bulk_out(HOST_B, 2, 3, pattern(400 + i, 64, 0));
+      bulk_out(HOST_A, 1, 3, pattern(500 + i, 64, 0));
+      bulk_in(HOST_B, 2, 3);
+      bulk_in(HOST_A, 1, 3);
+    end
+
+    // Host B cannot take a port it does not own, nor can a handover repeat while pending
+    hub(HOST_B, vendor_out(VENDOR_HANDOVER, 0, 2));
+    hub(HOST_B, vendor_in(VENDOR_GET_OWNER, 0, 0));
+
+    // Host A takes port 1 back from host B with priority
+    handover(HOST_A, 0, 0.0, microframes);
+    enumerate_device(HOST_A, 0, address_of[HOST_A][0]);
+    bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(600, 128, 0));
+    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+    u_checks.figure("handover_microframes", handover_worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: handover with the releasing host silent
+  // --------------------------------------------------------------------------
+
+  task automatic run_handover_silent();
+    int microframes;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    u_host_a.sof_enable = 1'b1;
+    enumerate_ports(3'b100);
+    handover(HOST_A, 2, 0.0, microframes);
+    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+    bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(21, 64, 0));
+
+    // Host B stops its SOFs, only its timer marks the boundaries
+    u_host_b.sof_enable = 1'b0;
+    #(20000.0);
+    handover(HOST_A, 2, 0.0, microframes);
+    enumerate_device(HOST_A, 2, address_of[HOST_A][2]);
+    bulk_out(HOST_A, 2, address_of[HOST_A][2], pattern(22, 64, 0));
+    bulk_in(HOST_A, 2, address_of[HOST_A][2]);
+    u_checks.figure("handover_microframes", handover_worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic that a reset may cut
+  // --------------------------------------------------------------------------
+
+  // Bulk OUT and IN with port p's device, where lost answers are allowed but wrong data is not
+  int  cut_traffic_wrong = 0;
+  bit  cut_traffic_stop  = 1'b0;
+
+  task automatic cut_traffic(input int h, input int p, input int address);
+    byte unsigned handshake_pid;
+    bit           got;
+    bytes_t       answer;
+    int           serial;
+    int           n;
+    n = 0;
+    while (!cut_traffic_stop) begin
+      host_out(h, OUT, address, 1, host_out_toggle[h][address][1], pattern(900 + n, 512, 0), handshake_pid, got);
+      if (got && handshake_pid == ACK) host_out_toggle[h][address][1] = host_out_toggle[h][address][1] == DATA0 ? DATA1 : DATA0;
+      serial = device_bulk_in_sent(p);
+      host_in(h, address, 2, 1'b1, answer, got);
+      if (got && packet_good(answer) && is_data_pid(answer[0])) begin
+        if (answer[0] == host_in_toggle[h][address][2]) begin
+          if (!same(payload_of(answer), device_bulk_in_payload(p, serial))) begin
+            cut_traffic_wrong++;
+            u_checks.fail($sformatf("%s: good IN packet with wrong data from port %0d: %s", host_name(h), p + 1, show(answer)));
+          end
+          host_in_toggle[h][address][2] = host_in_toggle[h][address][2] == DATA0 ? DATA1 : DATA0;
+        end
+      end
+      n++;
+    end
+  endtask
+
+  // Wait deadline ULPI port k's link has held STP in reset and then written its start-up registers
+  task automatic wait_link_restart(input int k, input int resets_before, input int writes_before, input real timeout,
+                                   output real released);
+    real limit;
+    int  needed;
+    limit    = $realtime + timeout;
+    released = -1.0;
+    needed   = k < 2 ? 1 : 2;
+    case (k)
+      0: while ($realtime < limit && (u_host_a.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
+      1: while ($realtime < limit && (u_host_b.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
+      2: while ($realtime < limit && (u_device1.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
+      3: while ($realtime < limit && (u_device2.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
+      default: while ($realtime < limit && (u_device3.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
+    endcase
+    u_checks.check($realtime < limit, $sformatf("ULPI port %0d: no reset and restart seen", k));
+    if ($realtime < limit) released = $realtime;
+  endtask
+
+  function automatic int phy_resets(input int k);
+    case (k)
+      0:       return u_host_a.u_phy.resets_seen;
+      1:       return u_host_b.u_phy.resets_seen;
+      2:       return u_device1.u_phy.resets_seen;
+      3:       return u_device2.u_phy.resets_seen;
+      default: return u_device3.u_phy.resets_seen;
+    endcase
+  endfunction
+
+  function automatic int phy_cuts(input int k);
+    case (k)
+      0:       return u_host_a.u_phy.cut_transmits;
+      1:       return u_host_b.u_phy.cut_transmits;
+      2:       return u_device1.u_phy.cut_transmits;
+      3:       return u_device2.u_phy.cut_transmits;
+      default: return u_device3.u_phy.cut_transmits;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run: each ULPI domain reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic run_domain_reset();
+    int     resets_before;
+    int     writes_before;
+    int     cuts_before;
+    int     count_before;
+    int     result;
+    bytes_t data;
+    real    released;
+    bytes_t packet;
+    bytes_t expected;
+    int     first;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    enumerate_ports(3'b011);
+
+    // Port ua reset by host B while host A moves bulk data both ways
+    resets_before = phy_resets(0);
+    writes_before = phy_writes(0);
+    cut_traffic_stop = 1'b0;
+    u_host_a.response_timeout = 3000.0;
+    fork
+      cut_traffic(HOST_A, 0, address_of[HOST_A][0]);
+      begin
+        #(15000.0);
+        hub(HOST_B, vendor_out(VENDOR_DOMAIN_RESET, 0, 0));
+        wait_link_restart(0, resets_before, writes_before, 20000.0, released);
+        cut_traffic_stop = 1'b1;
+      end
+    join
+    check_startup(0, writes_before, 100.0);
+
+    // First cycle after the restart: a SETUP to host A's hub, answered byte for byte
+    u_host_a.u_phy.rx_gap = 0;
+    u_host_a.quiet();
+    hub(HOST_A, get_descriptor(1, 18));
+    u_host_a.u_phy.rx_gap = 4;
+    for (int i = 0; i < 2; i++) bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1100 + i, 512, 0));
+    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+
+    // Port ub reset by host A while host B polls its hub
+    resets_before = phy_resets(1);
+    writes_before = phy_writes(1);
+    u_host_b.response_timeout = 3000.0;
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          host_control(HOST_B, hub_address[HOST_B], port_get_status(0), nothing(), result, data);
+        end
+      end
+      begin
+        #(4000.0);
+        hub(HOST_A, vendor_out(VENDOR_DOMAIN_RESET, 0, 1));
+      end
+    join
+    wait_link_restart(1, resets_before, writes_before, 20000.0, released);
+    check_startup(1, writes_before, 100.0);
+    u_host_b.u_phy.rx_gap = 0;
+    hub(HOST_B, port_get_status(0));
+    u_host_b.u_phy.rx_gap = 4;
+    hub(HOST_B, vendor_in(VENDOR_GET_OWNER, 0, 0));
+
+    // Port d2 reset by host A while its packets are repeated to d2
+    resets_before = phy_resets(3);
+    writes_before = phy_writes(3);
+    cuts_before   = phy_cuts(3);
+    cut_traffic_stop = 1'b0;
+    fork
+      cut_traffic(HOST_A, 0, address_of[HOST_A][0]);
+      begin
+        #(12000.0);
+        hub(HOST_A, vendor_out(VENDOR_DOMAIN_RESET, 0, 3));
+        wait_link_restart(3, resets_before, writes_before, 20000.0, released);
+        // A packet from the PHY in the first cycle after the restart must not reach a host
+        u_device2.u_phy.rx_gap = 0;
+        u_device2.u_phy.send(data_packet(DATA0, pattern(77, 16, 0)));
+        #(3000.0);
+        u_device2.u_phy.rx_gap = 4;
+        cut_traffic_stop = 1'b1;
+      end
+    join
+    check_startup(3, writes_before, 100.0);
+    u_checks.check(phy_cuts(3) > cuts_before, "ULPI port d2: the reset must end a transmission in progress with STP");
+
+    // The rest of the hub kept working, and port 2 comes back through a port reset
+    for (int i = 0; i < 2; i++) bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1200 + i, 512, 0));
+    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+    u_host_a.response_timeout = 1600.0;
+    u_host_b.response_timeout = 1600.0;
+    #(20000.0);
+    enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
+    bulk_out(HOST_A, 1, address_of[HOST_A][1], pattern(1300, 512, 0));
+    bulk_in(HOST_A, 1, address_of[HOST_A][1]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: chip reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_chip_reset();
+    int  writes_before[5];
+    real released;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    enumerate_ports(3'b001);
+
+    cut_traffic_stop = 1'b0;
+    u_host_a.response_timeout = 3000.0;
+    fork
+      cut_traffic(HOST_A, 0, address_of[HOST_A][0]);
+      begin
+        #(14000.0);
+        for (int k = 0; k < 5; k++) writes_before[k] = phy_writes(k);
+        rst_n = 1'b0;
+        #(300.0);
+        u_checks.check_value(port_power, 3'b000, "port power during the chip reset");
+        u_checks.check(ua_stp && ub_stp && d1_stp && d2_stp && d3_stp, "every link holds STP high in reset");
+        rst_n = 1'b1;
+        reset_release_time = $realtime;
+        cut_traffic_stop = 1'b1;
+      end
+    join
+    // A PHY may still be presenting a 512-byte packet, which the start-up write waits for
+    for (int k = 0; k < 5; k++) check_startup(k, writes_before[k], 15000.0);
+
+    // First cycle after the start-up write: the hub is back at address 0
+    model_reset();
+    status_toggle[HOST_A] = DATA0;
+    status_toggle[HOST_B] = DATA0;
+    u_host_a.response_timeout = 1600.0;
+    u_host_a.u_phy.rx_gap = 0;
+    hub(HOST_A, get_descriptor(1, 64));
+    u_host_a.u_phy.rx_gap = 4;
+    plug(0, 1'b0);
+    model_disconnect(0);
+    #(1000.0);
+    start_hubs();
+    enumerate_ports(3'b001);
+    bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1400, 512, 0));
+    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: CRC and PID errors
+  // --------------------------------------------------------------------------
+
+  task automatic run_errors();
+    bytes_t       bad;
+    bytes_t       answer;
+    bytes_t       expected;
+    bit           got;
+    int           bad_before;
+    int           count_before;
+    int           tokens_before;
+    int           result;
+    bytes_t       data;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    enumerate_ports(3'b011);
+    u_device1.errors_expected = 1'b1;
+    u_device2.errors_expected = 1'b1;
+
+    // Token with a bad CRC5 to device 1: bad at both ports, still bad after the rewrite on port 2
+    bad = token(OUT, address_of[HOST_A][0], 1);
+    bad[2] = bad[2] ^ 8'h40;
+    count_before  = u_device2.u_phy.tx_count;
+    tokens_before = u_device1.own_tokens;
+    u_host_a.take_bus();
+    u_host_a.send(bad);
+    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.release_bus();
+    u_checks.check(u_host_a.u_phy.tx_count == u_host_a.taken, "a token with a bad CRC5 is not answered");
+    u_checks.check_value(u_device1.own_tokens, tokens_before, "device 1 took a token with a bad CRC5");
+    expected = rewrite_token(1, bad, 1'b0);
+    u_checks.check(!token_crc_good(expected), "the model keeps the CRC5 bad");
+    if (u_device2.u_phy.tx_count > count_before) begin
+      u_device2.u_phy.get_tx(count_before, answer);
+      if (!u_device2.u_phy.tx_aborted[count_before]) begin
+        u_checks.check_bytes(answer, expected, "port 2: token with a bad CRC5 after the address rewrite");
+      end
+    end
+
+    // Data with a bad CRC16: not acknowledged, nothing taken
+    count_before = device_bulk_out_count(0);
+    u_host_a.take_bus();
+    u_host_a.send(token(OUT, address_of[HOST_A][0], 1));
+    bad = data_packet(host_out_toggle[HOST_A][address_of[HOST_A][0]][1], pattern(5, 64, 0));
+    bad[10] = bad[10] ^ 8'h01;
+    u_host_a.send(bad);
+    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.release_bus();
+    u_checks.check(u_host_a.u_phy.tx_count == u_host_a.taken, "data with a bad CRC16 is not acknowledged");
+    u_checks.check_value(device_bulk_out_count(0), count_before, "device 1 took data with a bad CRC16");
+
+    // Bad PID check nibble: never delivered as a good packet
+    bad_before    = u_device1.aborted_packets + u_device1.bad_packets;
+    tokens_before = u_device1.own_tokens;
+    u_host_a.take_bus();
+    bad = token(OUT, address_of[HOST_A][0], 1);
+    bad[0] = 8'hE0;
+    u_host_a.send(bad);
+    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.release_bus();
+    u_checks.check_value(u_device1.own_tokens, tokens_before, "device 1 took a token with a bad PID");
+
+    // RxError in the middle of a data packet: the repeat is aborted
+    bad_before = u_device1.aborted_packets + u_device1.bad_packets;
+    count_before = device_bulk_out_count(0);
+    u_host_a.take_bus();
+    u_host_a.send(token(OUT, address_of[HOST_A][0], 1));
+    u_host_a.u_phy.send_wait(data_packet(host_out_toggle[HOST_A][address_of[HOST_A][0]][1], pattern(6, 200, 0)), 100);
+    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.release_bus();
+    u_checks.check_value(device_bulk_out_count(0), count_before, "device 1 took data that had an RxError");
+    u_checks.check(u_device1.aborted_packets + u_device1.bad_packets > bad_before,
+                   "port 1: data with an RxError must arrive aborted or corrupted");
+
+    // Bad CRC16 in a SETUP to the hub: ignored, the next request is answered
+    u_host_a.take_bus();
+    u_host_a.send(token(SETUP, hub_address[HOST_A], 0));
+    bad = data_packet(DATA0, get_descriptor(1, 18));
+    bad[4] = bad[4] ^ 8'h10;
+    u_host_a.send(bad);
+    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.release_bus();
+    u_checks.check(u_host_a.u_phy.tx_count == u_host_a.taken, "a SETUP with a bad CRC16 is not answered by the hub");
+    hub(HOST_A, get_descriptor(1, 18));
+
+    // Device data with a bad CRC16 reaches the host corrupted, never repaired
+    u_device1.errors_expected = 1'b0;
+    u_device2.errors_expected = 1'b0;
+    for (int i = 0; i < 2; i++) bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1500 + i, 300, 0));
+    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+    bulk_in(HOST_A, 1, address_of[HOST_A][1]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Split transfers to a full-speed device
+  // --------------------------------------------------------------------------
+
+  // Bulk OUT through the translator, checked at the device
+  task automatic do_split_bulk_out(input int h, input int p, input int address, input bytes_t payload);
+    bytes_t answer;
+    int     result;
+    int     previous;
+    previous = device_bulk_out_count(p);
+    split_stage(h, p, 2, OUT, address, 1, 1'b1, data_packet(host_out_toggle[h][address][1], payload), answer, result);
+    u_checks.check(result == RESULT_OK && answer.size() == 1 && answer[0] == ACK,
+                   $sformatf("%s: split bulk OUT to port %0d answered %s", host_name(h), p + 1, show(answer)));
+    if (result == RESULT_OK && answer.size() == 1 && answer[0] == ACK) begin
+      host_out_toggle[h][address][1] = host_out_toggle[h][address][1] == DATA0 ? DATA1 : DATA0;
+      u_checks.check_value(device_bulk_out_count(p), previous + 1, $sformatf("port %0d: split bulk OUT taken", p + 1));
+      if (device_bulk_out_count(p) == previous + 1) begin
+        u_checks.check_bytes(device_bulk_out(p, previous), payload, $sformatf("port %0d: split bulk OUT payload", p + 1));
+      end
+    end
+  endtask
+
+  // Bulk or interrupt IN through the translator, checked against the device's sequence
+  task automatic do_split_in(input int h, input int p, input int address, input int endpoint);
+    bytes_t answer;
+    int     result;
+    int     serial;
+    int     endpoint_type;
+    endpoint_type = endpoint == 3 ? 3 : 2;
+    serial = endpoint == 3 ? device_interrupt_sent(p) : device_bulk_in_sent(p);
+    split_stage(h, p, endpoint_type, IN, address, endpoint, 1'b0, nothing(), answer, result);
+    u_checks.check(result == RESULT_OK && packet_good(answer) && is_data_pid(answer[0]),
+                   $sformatf("%s: split IN from port %0d endpoint %0d answered %s", host_name(h), p + 1, endpoint,
+                             show(answer)));
+    if (!(result == RESULT_OK && packet_good(answer) && is_data_pid(answer[0]))) return;
+    u_checks.check_value(answer[0], host_in_toggle[h][address][endpoint],
+                         $sformatf("%s: split IN toggle from port %0d", host_name(h), p + 1));
+    u_checks.check_bytes(payload_of(answer), endpoint == 3 ? device_interrupt_payload(p, serial)
+                                                           : device_bulk_in_payload(p, serial),
+                         $sformatf("%s: split IN payload from port %0d endpoint %0d", host_name(h), p + 1, endpoint));
+    host_in_toggle[h][address][endpoint] = host_in_toggle[h][address][endpoint] == DATA0 ? DATA1 : DATA0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: translator traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_translator();
+    int  previous;
+
+    // Port 3 holds a full-speed device with 64-byte bulk packets
+    u_device3.capability = SPEED_FULL;
+    u_device3.in_length  = 64;
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    start_sofs();
+    enumerate_ports(3'b101);
+    u_checks.check(speed[2] == SPEED_FULL, "port 3 reports a full-speed device");
+
+    // High-speed and full-speed ports of host A work at once
+    fork
+      begin
+        for (int i = 0; i < 3; i++) begin
+          split_bulk_out(HOST_A, 2, address_of[HOST_A][2], pattern(1600 + i, 64, 0));
+          split_in(HOST_A, 2, address_of[HOST_A][2], 2);
+          split_in(HOST_A, 2, address_of[HOST_A][2], 3);
+        end
+      end
+      begin
+        for (int i = 0; i < 6; i++) begin
+          bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1700 + i, 512, 0));
+          bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+        end
+      end
+    join
+    u_checks.check(u_device3.foreign_tokens == 0, "port 3 saw no high-speed traffic of other devices");
+
+    // Port 2 in reset receives nothing but the chirp while host A keeps port 1 busy
+    attach_device(1);
+    fork
+      enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
+      begin
+        for (int i = 0; i < 8; i++) begin
+          bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1800 + i, 256, 0));
+        end
+      end
+    join
+    u_checks.check(u_device2.chirps > 0, "port 2 got the hub chirp in its reset");
+    bulk_out(HOST_A, 1, address_of[HOST_A][1], pattern(1900, 512, 0));
+    split_in(HOST_A, 2, address_of[HOST_A][2], 2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: handover with splits in flight and a full-speed device
+  // --------------------------------------------------------------------------
+
+  task automatic run_handover_splits();
+    int     microframes;
+    bytes_t answer;
+    bit     got;
+    int     result;
+    int     serial;
+    real    ready;
+
+    u_device3.capability = SPEED_FULL;
+    u_device3.in_length  = 64;
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    start_sofs();
+    enumerate_ports(3'b100);
+
+    // Host A starts a periodic and a non-periodic split, then releases the port
+    serial = device_interrupt_sent(2);
+    host_split(HOST_A, 1'b0, 2, 3, IN, address_of[HOST_A][2], 3, 1'b0, nothing(), answer, got);
+    u_checks.check(!got, "a periodic start split gets no handshake");
+    host_split(HOST_A, 1'b0, 2, 2, IN, address_of[HOST_A][2], 2, 1'b0, nothing(), answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == ACK, "non-periodic start split accepted");
+    fork
+      begin
+        hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
+      end
+    join
+    // New start splits from the releasing host are refused from now on
+    host_split(HOST_A, 1'b0, 2, 2, OUT, address_of[HOST_A][2], 1, 1'b1,
+               data_packet(host_out_toggle[HOST_A][address_of[HOST_A][2]][1], pattern(1, 8, 0)), answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == NAK, "start split refused while the handover is pending");
+
+    // Host A completes both splits, so the switch may follow
+    #(3000.0);
+    forever begin
+      host_split(HOST_A, 1'b1, 2, 2, IN, address_of[HOST_A][2], 2, 1'b0, nothing(), answer, got);
+      if (got && answer.size() == 1 && answer[0] == NYET) begin
+        #(3000.0);
+        continue;
+      end
+      break;
+    end
+    u_checks.check(got && packet_good(answer) && is_data_pid(answer[0]), $sformatf("bulk complete split answered %s", show(answer)));
+    forever begin
+      host_split(HOST_A, 1'b1, 2, 3, IN, address_of[HOST_A][2], 3, 1'b0, nothing(), answer, got);
+      if (got && answer.size() == 1 && answer[0] == NYET) begin
+        #(3000.0);
+        continue;
+      end
+      break;
+    end
+    u_checks.check(got && packet_good(answer) && is_data_pid(answer[0]),
+                   $sformatf("interrupt complete split answered %s", show(answer)));
+    if (got && packet_good(answer)) begin
+      u_checks.check_bytes(payload_of(answer), device_interrupt_payload(2, serial), "interrupt data held over the handover");
+    end
+    ready = $realtime;
+
+    // The pending request was made above, so only the wait and the attach remain
+    pending[2] = 1'b0;
+    handover_wait(HOST_B, 2, ready, microframes);
+
+    // Host B enumerates the full-speed device from the cache, through its own splits
+    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+    split_bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(2000, 64, 0));
+    split_in(HOST_B, 2, address_of[HOST_B][2], 2);
+
+    // Host B abandons a split, so host A's request waits eight microframes and then proceeds
+    host_split(HOST_B, 1'b0, 2, 2, IN, address_of[HOST_B][2], 2, 1'b0, nothing(), answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == ACK, "host B's start split accepted");
+    handover(HOST_A, 2, $realtime + 8.0 * 125000.0, microframes);
+    host_split(HOST_B, 1'b1, 2, 2, IN, address_of[HOST_B][2], 2, 1'b0, nothing(), answer, got);
+    u_checks.check(!got || (answer.size() == 1 && answer[0] == ERR) ,
+                   $sformatf("a dropped split's complete split answered %s, not ERR", show(answer)));
+    u_checks.figure("handover_microframes", handover_worst);
+  endtask
+
+  // Handover already requested: wait for the new owner to see the attach
+  task automatic do_handover_wait(input int taking, input int p, input real ready_after, output int microframes);
+    real         seen;
+    real         change;
+    logic [31:0] after;
+    int          releasing;
+    releasing = 1 - taking;
+    microframes = 99;
+    pending[p] = 1'b1;
+    after = 32'h0;
+    after[STATUS_POWER]           = power[taking][p];
+    after[STATUS_CONNECTION]      = connected[p];
+    after[16 + CHANGE_CONNECTION] = connected[p];
+    wait_port_status(taking, p, after, 1.5e6, seen);
+    if (seen < 0) return;
+    model_handover_switch(p);
+    change = boundary_after(releasing, ready_after, reset_release_time);
+    u_checks.check(seen > change - 2000.0, $sformatf("port %0d switched at %0.0f ns, before the boundary at %0.0f ns",
+                                                     p + 1, seen, change));
+    microframes = taking == HOST_A ? u_host_a.microframes_between(change, seen)
+                                   : u_host_b.microframes_between(change, seen);
+    u_checks.note($sformatf("port %0d to %s: %0d microframes", p + 1, host_name(taking), microframes));
+    if (microframes > handover_worst) handover_worst = microframes;
+    u_checks.check(microframes <= 2, $sformatf("port %0d: %0d microframes to the new owner", p + 1, microframes));
+    check_port_status(releasing, p);
+    hub(taking, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
+    hub(releasing, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: disconnect and overcurrent after a handover
+  // --------------------------------------------------------------------------
+
+  task automatic run_handover_reconnect();
+    int  microframes;
+    real seen;
+    logic [31:0] after;
+
+    start_chip();
+    reset_release_time = $realtime;
+    start_hubs();
+    start_sofs();
+    enumerate_ports(3'b101);
+    handover(HOST_A, 2, 0.0, microframes);
+    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+    bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(2100, 64, 0));
+
+    // A new device on port 3: a real reset and its own descriptors
+    plug(2, 1'b0);
+    model_disconnect(2);
+    wait_change(HOST_B, 2, 60000.0, seen);
+    check_port_status(HOST_B, 2);
+    hub(HOST_B, port_feature(1'b0, 2, FEATURE_C_PORT_CONNECTION));
+    u_device3.identity = 9;
+    attach_device(2);
+    enumerate_device(HOST_B, 2, 5);
+    address_of[HOST_B][2] = 5;
+    bulk_out(HOST_B, 2, 5, pattern(2200, 128, 0));
+    bulk_in(HOST_B, 2, 5);
+
+    // Overcurrent on port 1 after its handover, then another device there
+    handover(HOST_A, 0, 0.0, microframes);
+    enumerate_device(HOST_B, 0, 6);
+    address_of[HOST_B][0] = 6;
+    overcurrent_n[1] = 1'b0;
+    model_overcurrent(0);
+    wait_change(HOST_B, 0, 60000.0, seen);
+    #(2000.0);
+    u_checks.check_value(port_power[1], 1'b0, "port 1 power drops on overcurrent");
+    plug(0, 1'b0);
+    model_disconnect(0);
+    #(5000.0);
+    overcurrent_n[1] = 1'b1;
+    model_overcurrent_gone(0);
+    hub(HOST_B, port_feature(1'b0, 0, FEATURE_C_PORT_OVER_CURRENT));
+    hub(HOST_B, port_feature(1'b0, 0, FEATURE_C_PORT_CONNECTION));
+    check_port_status(HOST_B, 0);
+    u_device1.identity = 10;
+    hub(HOST_B, port_feature(1'b1, 0, FEATURE_PORT_POWER));
+    #(2000.0);
+    u_checks.check_value(port_power[1], 1'b1, "port 1 powered again by its new owner");
+    attach_device(0);
+    enumerate_device(HOST_B, 0, 7);
+    bulk_out(HOST_B, 0, 7, pattern(2300, 128, 0));
+    bulk_in(HOST_B, 0, 7);
+    u_checks.figure("handover_microframes", handover_worst);
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Procedure servers
+  // --------------------------------------------------------------------------
+
+  // Each heavy procedure is called from many places, so it runs in one server process per host
+  // and tier, reached through the short tasks below; tier 2 calls tier 1, never itself.
+  // Callers wait on one shared counter, because every distinct wait costs a trigger at each step.
+  localparam int OP_HUB            = 1;
+  localparam int OP_STATUS_WAIT    = 2;
+  localparam int OP_CHANGE_WAIT    = 3;
+  localparam int OP_BULK_OUT       = 4;
+  localparam int OP_BULK_IN        = 5;
+  localparam int OP_SPLIT_OUT      = 6;
+  localparam int OP_SPLIT_IN       = 7;
+  localparam int OP_SCORE          = 8;
+  localparam int OP_ENUMERATE      = 11;
+  localparam int OP_ATTACH         = 12;
+  localparam int OP_HANDOVER       = 13;
+  localparam int OP_HANDOVER_WAIT  = 14;
+  localparam int OP_ENUMERATE_HUB  = 15;
+  localparam int OP_POWER          = 16;
+
+  int          op[2][2]           = '{'{0, 0}, '{0, 0}};
+  bit          taken_server[2][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+  int          op_finished        = 0;
+  int          arg_int[2][2][4];
+  bytes_t      arg_bytes[2][2];
+  logic [31:0] arg_word[2][2];
+  real         arg_real[2][2][2];
+  int          ret_int[2][2];
+  bytes_t      ret_bytes[2][2];
+  real         ret_real[2][2];
+  longint      ret_long[2][2][2];
+
+  task automatic claim(input int tier, input int h);
+    while (taken_server[tier][h]) #(5.0);
+    taken_server[tier][h] = 1'b1;
+  endtask
+
+  task automatic serve(input int tier, input int h, input int kind);
+    op[tier][h] = kind;
+    while (op[tier][h] != 0) @(op_finished);
+    taken_server[tier][h] = 1'b0;
+  endtask
+
+  for (genvar g = 0; g < 2; g++) begin : g_server
+    initial begin
+      forever begin
+        wait (op[0][g] != 0);
+        case (op[0][g])
+          OP_HUB:         do_hub_request(g, arg_bytes[0][g], ret_int[0][g], ret_bytes[0][g]);
+          OP_STATUS_WAIT: do_wait_port_status(g, arg_int[0][g][0], arg_word[0][g], arg_real[0][g][0], ret_real[0][g]);
+          OP_CHANGE_WAIT: do_wait_change(g, arg_int[0][g][0], arg_real[0][g][0], ret_real[0][g]);
+          OP_BULK_OUT:    do_bulk_out(g, arg_int[0][g][0], arg_int[0][g][1], arg_bytes[0][g]);
+          OP_BULK_IN:     do_bulk_in(g, arg_int[0][g][0], arg_int[0][g][1]);
+          OP_SPLIT_OUT:   do_split_bulk_out(g, arg_int[0][g][0], arg_int[0][g][1], arg_bytes[0][g]);
+          OP_SPLIT_IN:    do_split_in(g, arg_int[0][g][0], arg_int[0][g][1], arg_int[0][g][2]);
+          OP_SCORE:       do_score(arg_int[0][g][0], arg_int[0][g][1], arg_int[0][g][2], arg_real[0][g][0],
+                                   arg_real[0][g][1], ret_long[0][g][0], ret_long[0][g][1], ret_real[0][g],
+                                   arg_int[0][g][3] != 0);
+          default: ;
+        endcase
+        op[0][g] = 0;
+        op_finished++;
+      end
+    end
+
+    initial begin
+      forever begin
+        wait (op[1][g] != 0);
+        case (op[1][g])
+          OP_ENUMERATE:     do_enumerate_device(g, arg_int[1][g][0], arg_int[1][g][1]);
+          OP_ATTACH:        do_attach_device(arg_int[1][g][0]);
+          OP_HANDOVER:      do_handover(g, arg_int[1][g][0], arg_real[1][g][0], ret_int[1][g]);
+          OP_HANDOVER_WAIT: do_handover_wait(g, arg_int[1][g][0], arg_real[1][g][0], ret_int[1][g]);
+          OP_ENUMERATE_HUB: do_enumerate_hub(g, arg_int[1][g][0], arg_int[1][g][1]);
+          OP_POWER:         do_power_ports(g);
+          default: ;
+        endcase
+        op[1][g] = 0;
+        op_finished++;
+      end
+    end
+  end
+
+  // Tier 1
+  task automatic hub_request(input int h, input bytes_t setup, output int result, output bytes_t data);
+    claim(0, h);
+    arg_bytes[0][h] = setup;
+    op[0][h] = OP_HUB;
+    while (op[0][h] != 0) @(op_finished);
+    result = ret_int[0][h];
+    data   = ret_bytes[0][h];
+    taken_server[0][h] = 1'b0;
+  endtask
+
+  task automatic wait_port_status(input int h, input int p, input logic [31:0] after, input real timeout,
+                                  output real seen_at);
+    claim(0, h);
+    arg_int[0][h][0]  = p;
+    arg_word[0][h]    = after;
+    arg_real[0][h][0] = timeout;
+    op[0][h] = OP_STATUS_WAIT;
+    while (op[0][h] != 0) @(op_finished);
+    seen_at = ret_real[0][h];
+    taken_server[0][h] = 1'b0;
+  endtask
+
+  task automatic wait_change(input int h, input int p, input real timeout, output real seen_at);
+    claim(0, h);
+    arg_int[0][h][0]  = p;
+    arg_real[0][h][0] = timeout;
+    op[0][h] = OP_CHANGE_WAIT;
+    while (op[0][h] != 0) @(op_finished);
+    seen_at = ret_real[0][h];
+    taken_server[0][h] = 1'b0;
+  endtask
+
+  task automatic bulk_out(input int h, input int p, input int address, input bytes_t payload);
+    claim(0, h);
+    arg_int[0][h][0] = p;
+    arg_int[0][h][1] = address;
+    arg_bytes[0][h]  = payload;
+    serve(0, h, OP_BULK_OUT);
+  endtask
+
+  task automatic bulk_in(input int h, input int p, input int address);
+    claim(0, h);
+    arg_int[0][h][0] = p;
+    arg_int[0][h][1] = address;
+    serve(0, h, OP_BULK_IN);
+  endtask
+
+  task automatic split_bulk_out(input int h, input int p, input int address, input bytes_t payload);
+    claim(0, h);
+    arg_int[0][h][0] = p;
+    arg_int[0][h][1] = address;
+    arg_bytes[0][h]  = payload;
+    serve(0, h, OP_SPLIT_OUT);
+  endtask
+
+  task automatic split_in(input int h, input int p, input int address, input int endpoint);
+    claim(0, h);
+    arg_int[0][h][0] = p;
+    arg_int[0][h][1] = address;
+    arg_int[0][h][2] = endpoint;
+    serve(0, h, OP_SPLIT_IN);
+  endtask
+
+  task automatic score(input int k, input int d, input int port, input real start, input real finish,
+                       inout longint offered, inout longint delivered, inout real worst, input bit report);
+    claim(0, HOST_A);
+    arg_int[0][HOST_A][0]  = k;
+    arg_int[0][HOST_A][1]  = d;
+    arg_int[0][HOST_A][2]  = port;
+    arg_int[0][HOST_A][3]  = report;
+    arg_real[0][HOST_A][0] = start;
+    arg_real[0][HOST_A][1] = finish;
+    ret_long[0][HOST_A][0] = offered;
+    ret_long[0][HOST_A][1] = delivered;
+    ret_real[0][HOST_A]    = worst;
+    op[0][HOST_A] = OP_SCORE;
+    while (op[0][HOST_A] != 0) @(op_finished);
+    offered   = ret_long[0][HOST_A][0];
+    delivered = ret_long[0][HOST_A][1];
+    worst     = ret_real[0][HOST_A];
+    taken_server[0][HOST_A] = 1'b0;
+  endtask
+
+  // Tier 2
+  task automatic enumerate_device(input int h, input int p, input int address);
+    claim(1, h);
+    arg_int[1][h][0] = p;
+    arg_int[1][h][1] = address;
+    serve(1, h, OP_ENUMERATE);
+  endtask
+
+  task automatic attach_device(input int p);
+    int h;
+    h = owner[p];
+    claim(1, h);
+    arg_int[1][h][0] = p;
+    serve(1, h, OP_ATTACH);
+  endtask
+
+  task automatic handover(input int requester, input int p, input real ready_after, output int microframes);
+    claim(1, requester);
+    arg_int[1][requester][0]  = p;
+    arg_real[1][requester][0] = ready_after;
+    op[1][requester] = OP_HANDOVER;
+    while (op[1][requester] != 0) @(op_finished);
+    microframes = ret_int[1][requester];
+    taken_server[1][requester] = 1'b0;
+  endtask
+
+  task automatic handover_wait(input int taking, input int p, input real ready_after, output int microframes);
+    claim(1, taking);
+    arg_int[1][taking][0]  = p;
+    arg_real[1][taking][0] = ready_after;
+    op[1][taking] = OP_HANDOVER_WAIT;
+    while (op[1][taking] != 0) @(op_finished);
+    microframes = ret_int[1][taking];
+    taken_server[1][taking] = 1'b0;
+  endtask
+
+  task automatic enumerate_hub(input int h, input int address, input int reset_microframes);
+    claim(1, h);
+    arg_int[1][h][0] = address;
+    arg_int[1][h][1] = reset_microframes;
+    serve(1, h, OP_ENUMERATE_HUB);
+  endtask
+
+  task automatic power_ports(input int h);
+    claim(1, h);
+    serve(1, h, OP_POWER);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  initial begin
+    string test;
+    rst_n         = 1'b0;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    overcurrent_n = 3'b111;
+    if (!$value$plusargs("test=%s", test)) test = "enumerate";
+    u_checks.test    = test;
+    u_checks.started = 1'b1;
+    case (test)
+      "enumerate":          begin u_checks.watchdog_ns = 2.0e6; run_enumerate();          end
+      "workload":           begin u_checks.watchdog_ns = 2.5e6; run_workload();           end
+      "idle":               begin u_checks.watchdog_ns = 2.5e6; run_idle();               end
+      "latency":            begin u_checks.watchdog_ns = 1.5e6; run_latency();            end
+      "handover":           begin u_checks.watchdog_ns = 4.0e6; run_handover();           end
+      "handover_silent":    begin u_checks.watchdog_ns = 3.0e6; run_handover_silent();    end
+      "handover_splits":    begin u_checks.watchdog_ns = 5.0e6; run_handover_splits();    end
+      "handover_reconnect": begin u_checks.watchdog_ns = 5.0e6; run_handover_reconnect(); end
+      "translator":         begin u_checks.watchdog_ns = 3.0e6; run_translator();         end
+      "domain_reset":       begin u_checks.watchdog_ns = 3.0e6; run_domain_reset();       end
+      "chip_reset":         begin u_checks.watchdog_ns = 2.5e6; run_chip_reset();         end
+      "errors":             begin u_checks.watchdog_ns = 2.0e6; run_errors();             end
+      default: u_checks.fail($sformatf("unknown test %s", test));
+    endcase
+    u_checks.verdict();
+  end
+endmodule
