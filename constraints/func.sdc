@@ -39,10 +39,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # ----------------------------------------------------------------------------
-# Board load
+# Board load and drivers
 # ----------------------------------------------------------------------------
 
 set_load 10.0 [all_outputs]
+
+# Every input pad, the clock pads included, is driven from the board as by a mid-sized buffer
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # ----------------------------------------------------------------------------
 # ULPI interfaces, timed against the clock at the pad

@@ -27,38 +27,28 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # ----------------------------------------------------------------------------
-# Board load
+# Board load and drivers
 # ----------------------------------------------------------------------------
 
 set_load 10.0 [all_outputs]
 
-# ----------------------------------------------------------------------------
-# Scan pins, half the shift period each way
-# ----------------------------------------------------------------------------
-
-set scan_inputs  [get_ports {ulpi_d1_data[0] ulpi_d1_data[1] ulpi_d1_data[2] ulpi_d1_data[3]}]
-set scan_outputs [get_ports {ulpi_d2_data[0] ulpi_d2_data[1] ulpi_d2_data[2] ulpi_d2_data[3]}]
-
-set_input_delay  -clock clk_scan -max 20.0 $scan_inputs
-set_input_delay  -clock clk_scan -min  1.0 $scan_inputs
-set_output_delay -clock clk_scan -max 20.0 $scan_outputs
-set_output_delay -clock clk_scan -min  0.0 $scan_outputs
+# Every input pad, the clock pads included, is driven from the board as by a mid-sized buffer
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # ----------------------------------------------------------------------------
-# Other pins during shift
+# Scan pins and the pins held during shift
 # ----------------------------------------------------------------------------
 
-# The tester holds every other pin steady while it shifts. They are timed against the scan clock with the
-# same half-period budget, so that no path is left unconstrained.
-set other_inputs [get_ports [list ulpi_*_data* ulpi_*_dir ulpi_*_nxt overcurrent_n*]]
-set other_inputs [remove_from_collection $other_inputs $scan_inputs]
-set_input_delay -clock clk_scan -max 20.0 $other_inputs
-set_input_delay -clock clk_scan -min  1.0 $other_inputs
+# Scan in is on ulpi_d1_data[3:0] and scan out on ulpi_d2_data[3:0], each with half the shift period.
+# The tester holds every other pin steady while it shifts, and those pins take the same budget so that
+# no path is left unconstrained.
+set shift_inputs  [get_ports [list ulpi_*_data* ulpi_*_dir ulpi_*_nxt overcurrent_n*]]
+set shift_outputs [get_ports [list ulpi_*_data* ulpi_*_stp port_power*]]
 
-set other_outputs [get_ports [list ulpi_*_data* ulpi_*_stp port_power*]]
-set other_outputs [remove_from_collection $other_outputs $scan_outputs]
-set_output_delay -clock clk_scan -max 20.0 $other_outputs
-set_output_delay -clock clk_scan -min  0.0 $other_outputs
+set_input_delay  -clock clk_scan -max 20.0 $shift_inputs
+set_input_delay  -clock clk_scan -min  1.0 $shift_inputs
+set_output_delay -clock clk_scan -max 20.0 $shift_outputs
+set_output_delay -clock clk_scan -min  0.0 $shift_outputs
 
 # The reset pin drives every flop directly in test mode and is held inactive while shifting
 set_max_delay 20.0 -from [get_ports rst_n]

@@ -81,8 +81,12 @@ module hub_core
     .overcurrent       (overcurrent)
   );
 
-  // Chains are stitched after placement, so scan out has no driver of its own here
-  assign scan_out = 4'b0000;
+  // Chains are stitched after placement onto these nets
+  for (genvar k = 0; k < 4; k++) begin : g_scan_out
+    scan_out_tie u_scan_out_tie (
+      .scan_out (scan_out[k])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // ULPI ports

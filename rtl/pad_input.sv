@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module pad_input (
-  inout  wire  pad,
+  input  wire  pad,
   output logic core
 );
 

@@ -6,7 +6,7 @@
 module pad_output #(
   parameter int DRIVE_MA = 16
 ) (
-  inout  wire  pad,
+  output wire  pad,
   input  logic core
 );
 

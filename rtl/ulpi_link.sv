@@ -594,13 +594,15 @@ module ulpi_link
       end
 
       // Attach and detach
-      if (!in_reset && !connected && line_state != LINE_SE0 && line_stable_64) begin
+      if (!in_reset && !in_reset_last && !connected && line_state != LINE_SE0 && line_stable_64) begin
         connected     <= 1'b1;
         connect_speed <= (line_state == LINE_K) ? SPEED_LOW : SPEED_FULL;
         speed         <= (line_state == LINE_K) ? SPEED_LOW : SPEED_FULL;
       end
 
-      if (!in_reset && connected) begin
+      // The line count still holds the reset's SE0 in the first cycle after
+      // the reset, so detach waits until it has restarted
+      if (!in_reset && !in_reset_last && connected) begin
         if (speed == SPEED_HIGH && host_disconnect) begin
           connected <= 1'b0;
         end

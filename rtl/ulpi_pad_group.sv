@@ -9,7 +9,7 @@ module ulpi_pad_group (
   inout  wire  [7:0] pad_data,
   input  wire        pad_dir,
   input  wire        pad_nxt,
-  inout  wire        pad_stp,
+  output wire        pad_stp,
 
   // Core side
   output logic       clk,

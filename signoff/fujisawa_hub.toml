@@ -51,6 +51,23 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the ULPI interfaces
+# ----------------------------------------------------------------------------
+
+# Port power is launched by a core register and leaves within the core period
+[[timing.port]]
+name      = ["port_power*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+# While shifting, the tester holds every pin but the scan pins steady, with half the shift period
+[[timing.port]]
+name      = ["ulpi_*", "overcurrent_n*", "port_power*"]
+modes     = ["shift"]
+input_ns  = [1.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
