@@ -254,7 +254,7 @@ module xbar_down_path
 
   assign repeat_write = (repeat_start | (repeat_continue & slot_free & ~cut_q & present))
                       & ~(lost_q & ~source_end);
-  assign inject_write = present & (inject_start | (inject_continue & slot_free & ~cut_q));
+  assign inject_write = present & (inject_start | (inject_continue & tt_valid & slot_free & ~cut_q));
   assign load         = repeat_write | inject_write;
 
   // Received end status becomes a transmit end, with only the abort kept
