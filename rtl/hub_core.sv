@@ -6,7 +6,7 @@
 module hub_core
   import hub_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 16
 ) (
   input  logic       clk_pad,
   input  logic       rst_pad_n,

@@ -6,7 +6,7 @@
 module ulpi_port
   import hub_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8,
+  parameter int FIFO_DEPTH = 16,
   parameter bit UPSTREAM   = 1'b0
 ) (
   // ULPI domain
