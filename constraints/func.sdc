@@ -44,8 +44,10 @@ set_timing_derate -late  1.05
 
 set_load 10.0 [all_outputs]
 
-# Every input pad, the clock pads included, is driven from the board as by a mid-sized buffer
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every input pad, the clock pads included, is driven from the board as by the strongest buffer that
+# the specification allows. The ULPI data pins are bidirectional, so this driver also sees their
+# 10 pF board load and adds its delay after the input delay.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 
 # ----------------------------------------------------------------------------
 # ULPI interfaces, timed against the clock at the pad
@@ -77,9 +79,11 @@ set async_inputs [get_ports [list rst_n overcurrent_n*]]
 set_max_delay 8.0 -from $async_inputs
 set_false_path -hold -from $async_inputs
 
-# Port power is a static enable for the external switches, launched by a core register
-set_output_delay -clock clk_core -max 0.0 [get_ports port_power*]
-set_output_delay -clock clk_core -min 0.0 [get_ports port_power*]
+# Port power is a static enable for the external switches, launched by a core register. The switches
+# respond in milliseconds, so the pins are specified to change no earlier than 4 ns after the launching
+# edge and to be valid 4 ns after the edge that follows it.
+set_output_delay -clock clk_core -max -4.0 [get_ports port_power*]
+set_output_delay -clock clk_core -min -4.0 [get_ports port_power*]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -32,8 +32,10 @@ set_timing_derate -late  1.05
 
 set_load 10.0 [all_outputs]
 
-# Every input pad, the clock pads included, is driven from the board as by a mid-sized buffer
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every input pad, the clock pads included, is driven from the board as by the strongest buffer that
+# the specification allows. The ULPI data pins are bidirectional, so this driver also sees their
+# 10 pF board load and adds its delay after the input delay.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 
 # ----------------------------------------------------------------------------
 # Scan pins and the pins held during shift

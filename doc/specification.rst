@@ -48,69 +48,85 @@ The level, clock, mode and pin names below are fixed, because the sign-off limit
 2. Units
 ========
 
-The core is built from the units below, one module per file. The cell counts are the planning
-estimate at ``FIFO_DEPTH`` = 16. They are estimates to be replaced by the synthesis count.
+The core is built from the units below, one module per file. The table gives the planning estimate
+at ``FIFO_DEPTH`` = 16 beside the count of a synthesis of each unit alone (Yosys with ABC, typical
+corner Liberty, buffers included).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 22 38 12
+   :widths: 18 7 20 35 10 10
 
    * - Unit
      - Copies
      - Clock
      - Contents
      - Cells (estimate)
+     - Cells (synthesis)
    * - ``ulpi_port``
      - 5
      - own ULPI clock, FIFO core side in ``clk_core``
      - link state, DIR, NXT and STP handling, RXCMD decode, TXCMD, PHY register access, PID, CRC5
        and CRC16 checks and CRC16 generation, RX and TX elasticity FIFOs
      - 2,400 each
+     - 2,269 each
    * - ``repeat_xbar``
      - 1
      - core
      - 2 x 3 byte paths, repeat enables, token address rewrite with CRC5 correction, injection of
        hub controller, translator and cache packets at packet boundaries
      - 2,500
+     - 1,572
    * - ``hub_controller``
      - 2
      - core
      - endpoint 0 engine, standard, hub-class and vendor requests, descriptor ROM, status change
        endpoint, port status and change bits, microframe timer
      - 3,000 each
+     - 1,964 each
    * - ``transaction_translator``
      - 3
      - core
      - start and complete splits, full- and low-speed scheduler, periodic and non-periodic buffers
      - 2,500 each
+     - 3,161 each
    * - ``descriptor_cache``
      - 3
      - core
      - capture of the first owner's enumeration, answers to a new owner's enumeration
      - 800 each
+     - 2,664 each
    * - ``address_map``
      - 1
      - core
      - owner's address and device's own address of each port
      - 300
+     - 213
    * - ``split_tracker``
      - 2
      - core
      - outstanding splits of one host, for handover
      - 500 each
+     - 638 each
    * - ``handover_control``
      - 1
      - core
      - request arbitration, boundary wait, split drop, map switch, attach and detach, PHY register
        arbitration, domain reset requests
      - 400
+     - 333
    * - ``clock_reset``
      - 1
      - all
      - test clock muxes, reset synchronizers, overcurrent synchronizers
      - 300
+     - not counted alone
 
-The estimate totals about 32,400 cells. Each FIFO entry adds about 200 cells over the ten FIFOs.
+The estimate totals about 32,400 cells. The whole chip synthesizes to 37,694 cells as the sign-off size
+check counts them (buffers, inverters and ties aside) at ``FIFO_DEPTH`` = 16, and to 33,470 at 8.
+A FIFO entry costs about 84 cells per port, both directions together, against the plan's 20 cells an
+entry. The depth stays at 16 because at 8 the upstream transmit FIFO overflows while a PHY holds NXT
+low after TXCMD, which the bench showed on every run that enumerates a device, and the FIFO is built
+for powers of two.
 
 3. Memories
 ===========
@@ -453,6 +469,10 @@ placement runs.
      - 2.48 by 1.29 mm
    * - Die, width by height (core plus 0.70 mm)
      - 3.18 by 1.99 mm, 1.60 to 1
+
+The flow computes the die from the synthesized cell area, with an allowance for scan and repair.
+Placement run 10 came to a die of 3193 by 1996 um and a core of 2492.16 by 1292.76 um, with 869,566
+um2 of standard cells and 816,456 um2 of SRAM at 52.3% utilization.
 
 Each north and south pad row spans 3.18 - 2 x 0.32 = 2.54 mm for 26 pads, a pitch of 97.7 um for
 80 um pad cells. Each east and west row spans 1.35 mm for 15 pads, a pitch of 90 um.

@@ -54,11 +54,16 @@ sdc  = ["constraints/shift.sdc"]
 # Port budgets beyond the ULPI interfaces
 # ----------------------------------------------------------------------------
 
-# Port power is launched by a core register and leaves within the core period
+# Every input, the clock pads included, is driven from the board as by the strongest buffer allowed
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_8"
+
+# Port power is launched by a core register and is valid 4 ns after the next core clock edge
 [[timing.port]]
 name      = ["port_power*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [-4.0, -4.0]
 
 # While shifting, the tester holds every pin but the scan pins steady, with half the shift period
 [[timing.port]]
