@@ -428,7 +428,14 @@ module tt_port_engine
               byte_count_q <= byte_count_q + 7'd1;
             end
             if ((kind_q == KIND_IN) & response_data & (byte_count_q < 7'd68)) begin
-              assembly_q[8 * byte_count_q[1:0] +: 8] <= rx_value;
+              // Lanes are written one by one, because Yosys drops a variable part
+              // select here that shares the register with constant ones
+              case (byte_count_q[1:0])
+                2'd0:    assembly_q[7:0]   <= rx_value;
+                2'd1:    assembly_q[15:8]  <= rx_value;
+                2'd2:    assembly_q[23:16] <= rx_value;
+                default: assembly_q[31:24] <= rx_value;
+              endcase
               if (byte_count_q[1:0] == 2'd3) begin
                 write_pending_q <= 1'b1;
                 write_word_q    <= byte_count_q[6:2];

@@ -229,8 +229,15 @@ module tt_split_receiver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= 24'd0;
-    end else if (data & storing & (count_q[1:0] != 2'd3)) begin
-      word_q[8 * count_q[1:0] +: 8] <= value;
+    end else if (data & storing) begin
+      // Lanes are written one by one, because Yosys drops a variable part
+      // select as the target of this assignment
+      case (count_q[1:0])
+        2'd0:    word_q[7:0]   <= value;
+        2'd1:    word_q[15:8]  <= value;
+        2'd2:    word_q[23:16] <= value;
+        default: word_q        <= word_q;
+      endcase
     end
   end
 

@@ -361,6 +361,21 @@ module xbar_down_path
   // when the port has changed owner since
   assign answer_host = transaction_q ? transaction_host_q : owner;
 
-  assign busy = open_q | out_valid_q | transaction_q;
+  // An SOF opens no transaction, and the releasing host's boundary tick falls
+  // while its own SOF is still being repeated, so SOF packets leave the port
+  // free for a handover
+  logic sof_packet_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_packet_q <= 1'b0;
+    end else if (repeat_start) begin
+      sof_packet_q <= source_entry[7:0] == PID_SOF;
+    end else if (inject_start) begin
+      sof_packet_q <= tt_entry[7:0] == PID_SOF;
+    end
+  end
+
+  assign busy = ((open_q | out_valid_q) & ~sof_packet_q) | transaction_q;
 
 endmodule
