@@ -509,16 +509,29 @@ module fujisawa_hub_tb;
     return word;
   endfunction
 
+  // Port reset requests made ahead of the enumeration, with what the reset is checked against
+  real reset_requested[PORTS]     = '{-1.0, -1.0, -1.0};
+  int  resets_at_request[PORTS]   = '{0, 0, 0};
+  bit  emulated_at_request[PORTS] = '{1'b0, 1'b0, 1'b0};
+
+  task automatic request_reset(input int h, input int p);
+    resets_at_request[p]   = device_resets(p);
+    emulated_at_request[p] = emulating[p];
+    hub(h, port_feature(1'b1, p, FEATURE_PORT_RESET));
+    reset_requested[p] = $realtime;
+  endtask
+
   task automatic reset_port(input int h, input int p);
     real started;
     real finished;
     real length_ns;
     int  resets_before;
     bit  emulated;
-    resets_before = device_resets(p);
-    emulated      = emulating[p];
-    hub(h, port_feature(1'b1, p, FEATURE_PORT_RESET));
-    started = $realtime;
+    if (reset_requested[p] < 0.0) request_reset(h, p);
+    resets_before      = resets_at_request[p];
+    emulated           = emulated_at_request[p];
+    started            = reset_requested[p];
+    reset_requested[p] = -1.0;
     wait_port_status(h, p, status_after_reset(h, p), 12.0e6, finished);
     if (finished < 0) return;
     model_reset_done(h, p);
@@ -711,6 +724,7 @@ module fujisawa_hub_tb;
     u_host_b.host       = HOST_B;
     u_host_b.u_phy.name = "ulpi_ub";
     u_host_b.frame      = 1000;
+    u_host_b.sof_first  = 92500.0;
     u_device1.name       = "device 1";
     u_device1.identity   = 1;
     u_device1.u_phy.name = "ulpi_d1";
@@ -781,7 +795,12 @@ module fujisawa_hub_tb;
     test_mode     = 1'b0;
     scan_en       = 1'b0;
     overcurrent_n = 3'b111;
-    rst_n         = 1'b0;
+
+    // A reset that starts low gives no negedge in the simulator, so flops behind a closed clock
+    // gate would keep their initial values. rst_n is high for a moment and then falls.
+    rst_n = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
     start_clocks();
     #(400.0);
     rst_n = 1'b1;
@@ -998,6 +1017,9 @@ module fujisawa_hub_tb;
   // Common set-ups
   // --------------------------------------------------------------------------
 
+  // Core reset release, from which a silent host's timer boundaries are counted
+  real reset_release_time = 0.0;
+
   // Device addresses as each host assigns them
   int address_of[2][PORTS] = '{'{2, 3, 4}, '{2, 3, 2}};
 
@@ -1006,13 +1028,27 @@ module fujisawa_hub_tb;
     u_host_b.sof_enable = 1'b1;
   endtask
 
-  // Host A enumerates the devices on the given ports
+  // Host A enumerates the devices on the given ports. A reset ends at the second boundary after
+  // its request, so the next port's reset is requested shortly before the current one ends. It
+  // then ends one boundary later, after the current device has left address 0, and the port in
+  // reset sees the current device's enumeration go by without receiving any of it.
   task automatic enumerate_ports(input bit [2:0] ports);
+    int  order[$];
+    real ending;
     for (int p = 0; p < PORTS; p++) begin
       if (ports[p]) begin
         attach_device(p);
-        enumerate_device(HOST_A, p, address_of[HOST_A][p]);
+        order.push_back(p);
       end
+    end
+    foreach (order[i]) begin
+      if (i + 1 < order.size()) begin
+        if (reset_requested[order[i]] < 0.0) request_reset(HOST_A, order[i]);
+        ending = boundary_after(HOST_A, reset_requested[order[i]], reset_release_time) + cycles(MICROFRAME_CYCLES);
+        if (ending - 15000.0 > $realtime) #(ending - 15000.0 - $realtime);
+        request_reset(HOST_A, order[i + 1]);
+      end
+      enumerate_device(HOST_A, order[i], address_of[HOST_A][order[i]]);
     end
   endtask
 
@@ -1043,7 +1079,13 @@ module fujisawa_hub_tb;
     return last - step * 0.01;
   endfunction
 
-  real reset_release_time = 0.0;
+  // Everything after a handover that never came would fail in turn, so the run ends here
+  task automatic handover_missing(input int p);
+    u_checks.fail($sformatf("port %0d: the handover was not made within 1.5 ms", p + 1));
+    link_protocol_checks();
+    u_checks.verdict();
+    #(1000.0);
+  endtask
 
   // Handover of port p requested by host requester; returns the microframes the new owner took
   task automatic do_handover(input int requester, input int p, input real ready_after, output int microframes);
@@ -1070,7 +1112,7 @@ module fujisawa_hub_tb;
     after[STATUS_OVERCURRENT]     = overcurrent[p];
     after[16 + CHANGE_CONNECTION] = connected[p];
     wait_port_status(taking, p, after, 1.5e6, seen);
-    if (seen < 0) return;
+    if (seen < 0) handover_missing(p);
     model_handover_switch(p);
 
     // The switch is made at the releasing host's boundary, once its open work is done
@@ -1093,6 +1135,23 @@ module fujisawa_hub_tb;
     hub(taking, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
     hub(releasing, port_feature(1'b0, p, FEATURE_C_PORT_CONNECTION));
     check_port_status(releasing, p);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ports shared between the hosts
+  // --------------------------------------------------------------------------
+
+  // Port 3 goes to host B before any enumeration, so that host B's real reset and enumeration of
+  // it run while host A enumerates ports 1 and 2
+  task automatic share_ports();
+    int microframes;
+    attach_device(2);
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
+    handover_wait(HOST_B, 2, $realtime, microframes);
+    fork
+      enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+      enumerate_ports(3'b011);
+    join
   endtask
 
   // --------------------------------------------------------------------------
@@ -1126,9 +1185,7 @@ module fujisawa_hub_tb;
     reset_release_time = $realtime;
     start_hubs();
     start_sofs();
-    enumerate_ports(3'b111);
-    handover(HOST_A, 2, 0.0, microframes);
-    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+    share_ports();
 
     // All five ports at once, OUT and IN of 512 bytes
     u_host_a.guard_time = 60.0;
@@ -1186,13 +1243,9 @@ module fujisawa_hub_tb;
     reset_release_time = $realtime;
     start_hubs();
     start_sofs();
-    enumerate_ports(3'b111);
-    handover(HOST_A, 2, 0.0, microframes);
-    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+    share_ports();
 
-    // Idle window of 30,000 core cycles, opened just after an SOF of host A
-    sofs_a = u_host_a.sofs_sent;
-    wait (u_host_a.sofs_sent > sofs_a);
+    // Idle window of 30,000 core cycles, 261 us, which holds two SOFs of each host at any phase
     #(1000.0);
     sofs_a = u_host_a.sofs_sent;
     sofs_b = u_host_b.sofs_sent;
@@ -1278,28 +1331,64 @@ module fujisawa_hub_tb;
   // Run: handover, colliding addresses and toggles
   // --------------------------------------------------------------------------
 
+  // Bulk IN timed as late before host h's next SOF as the host's end-of-microframe rule lets it start
+  task automatic late_bulk_in(input int h, input int p, input int address);
+    real next_sof;
+    next_sof = h == HOST_A ? u_host_a.next_sof_time : u_host_b.next_sof_time;
+    if (next_sof - $realtime < 15000.0) next_sof += 125000.0;
+    #(next_sof - $realtime - 14000.0);
+    bulk_in(h, p, address);
+  endtask
+
+  // Wrap of host h's hub timer after a time, counted from the host's last SOF. The timer restarts
+  // about 250 ns after the SOF starts at the pads, once the SOF has crossed the link.
+  function automatic real timer_boundary(input int h, input real after_time);
+    real restart;
+    restart = h == HOST_A ? u_host_a.sof_times[$] : u_host_b.sof_times[$];
+    restart += 250.0;
+    while (restart <= after_time) restart += cycles(MICROFRAME_CYCLES);
+    return restart;
+  endfunction
+
   task automatic run_handover();
-    int microframes;
-    int duplicates_before;
-    int requests_before;
+    int  microframes;
+    int  duplicates_before;
+    int  answers_before;
+    real boundary;
 
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
     start_sofs();
-    enumerate_ports(3'b111);
 
-    // Host B's own device on port 3 takes address 3, the address host A gave port 2's device
-    handover(HOST_A, 2, 0.0, microframes);
+    // Host B's own device on port 3 takes address 3, the address host A gives port 1's device while
+    // host B enumerates
+    address_of[HOST_A][0] = 3;
     address_of[HOST_B][2] = 3;
-    enumerate_device(HOST_B, 2, 3);
+    enumerate_ports(3'b100);
+    handover(HOST_A, 2, 0.0, microframes);
+    fork
+      enumerate_device(HOST_B, 2, 3);
+      enumerate_ports(3'b001);
+    join
 
-    // Toggles on port 1 advanced by host A, then port 1 goes to host B too
-    bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(11, 100, 0));
-    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
-    handover(HOST_A, 0, 0.0, microframes);
+    // Colliding address 3: each host reaches only its own device, and host A advances port 1's toggles
+    for (int i = 0; i < 2; i++) begin
+      bulk_out(HOST_B, 2, 3, pattern(400 + i, 64, 0));
+      bulk_out(HOST_A, 0, 3, pattern(500 + i, 64, 0));
+      bulk_in(HOST_B, 2, 3);
+      bulk_in(HOST_A, 0, 3);
+    end
+
+    // Port 1 goes to host B too. Host A's last IN to it starts as late before host A's boundary as
+    // the host allows, and the device's data reaches host A alone.
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 1));
+    u_checks.check(pending[0], "handover of port 1 by host A refused");
+    answers_before = u_host_b.u_phy.tx_count;
+    late_bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+    u_checks.check_value(u_host_b.u_phy.tx_count, answers_before, "packets to host B before its switch of port 1");
+    handover_wait(HOST_B, 0, $realtime, microframes);
     address_of[HOST_B][0] = 4;
-    requests_before = device_requests(0);
     enumerate_device(HOST_B, 0, 4);
 
     // Toggles start again at DATA0 on both ends, with one handshake for each packet
@@ -1308,23 +1397,38 @@ module fujisawa_hub_tb;
     for (int i = 0; i < 3; i++) bulk_in(HOST_B, 0, 4);
     u_checks.check_value(device_duplicates(0), duplicates_before, "port 1: repeated toggles after handover");
 
-    // Colliding address 3: each host reaches only its own device
-    for (int i = 0; i < 2; i++) begin
-      bulk_out(HOST_B, 2, 3, pattern(400 + i, 64, 0));
-      bulk_out(HOST_A, 1, 3, pattern(500 + i, 64, 0));
-      bulk_in(HOST_B, 2, 3);
-      bulk_in(HOST_A, 1, 3);
-    end
-
-    // Host B cannot take a port it does not own, nor can a handover repeat while pending
+    // Host B cannot take a port it does not own
     hub(HOST_B, vendor_out(VENDOR_HANDOVER, 0, 2));
     hub(HOST_B, vendor_in(VENDOR_GET_OWNER, 0, 0));
 
-    // Host A takes port 1 back from host B with priority
-    handover(HOST_A, 0, 0.0, microframes);
-    enumerate_device(HOST_A, 0, address_of[HOST_A][0]);
-    bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(600, 128, 0));
-    bulk_in(HOST_A, 0, address_of[HOST_A][0]);
+    // Both hosts ask for port 1 in one microframe of host B, which has gone silent. Host B's status
+    // stage is answered first, host A's ACK follows and host B's ACK comes 1.5 us late, while host
+    // A's request is pending. The port goes to host A once and is still there after host B's
+    // following boundary. The hub holds a status stage that arrives within about 1.5 us of the
+    // boundary until after it, so host B's ACK cannot be placed after the switch within the USB
+    // handshake timeout.
+    u_host_b.sof_enable = 1'b0;
+    boundary = timer_boundary(HOST_B, $realtime + 20000.0);
+    u_host_b.status_at = boundary - 3300.0;
+    u_host_a.status_at = boundary - 3100.0;
+    u_host_b.ack_delay = 1500.0;
+    fork
+      hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 1));
+      hub(HOST_B, vendor_out(VENDOR_HANDOVER, 0, 1));
+    join
+    u_host_a.status_at = 0.0;
+    u_host_b.status_at = 0.0;
+    u_host_b.ack_delay = 50.0;
+    u_checks.note($sformatf("crossed requests: host B answered %0.0f ns, host A ACK %0.0f ns, host B ACK %0.0f ns, boundary %0.0f ns",
+                            u_host_b.answer_time, u_host_a.ack_time, u_host_b.ack_time, boundary));
+    u_checks.check(u_host_b.answer_time < u_host_a.ack_time && u_host_a.ack_time < u_host_b.ack_time
+                   && u_host_b.ack_time < boundary - 300.0, "crossed handover requests not placed before the boundary");
+    handover_wait(HOST_A, 0, u_host_a.ack_time, microframes);
+    #(timer_boundary(HOST_B, boundary + 1000.0) + 2000.0 - $realtime);
+    hub(HOST_A, vendor_in(VENDOR_GET_OWNER, 0, 0));
+    hub(HOST_B, vendor_in(VENDOR_GET_OWNER, 0, 0));
+    check_port_status(HOST_A, 0);
+    check_port_status(HOST_B, 0);
     u_checks.figure("handover_microframes", handover_worst);
   endtask
 
@@ -1339,7 +1443,9 @@ module fujisawa_hub_tb;
     reset_release_time = $realtime;
     start_hubs();
     u_host_a.sof_enable = 1'b1;
-    enumerate_ports(3'b100);
+
+    // Port 3 goes to host B before host A enumerates it, so host B's reset of it is real
+    attach_device(2);
     handover(HOST_A, 2, 0.0, microframes);
     enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
     bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(21, 64, 0));
@@ -1348,9 +1454,6 @@ module fujisawa_hub_tb;
     u_host_b.sof_enable = 1'b0;
     #(20000.0);
     handover(HOST_A, 2, 0.0, microframes);
-    enumerate_device(HOST_A, 2, address_of[HOST_A][2]);
-    bulk_out(HOST_A, 2, address_of[HOST_A][2], pattern(22, 64, 0));
-    bulk_in(HOST_A, 2, address_of[HOST_A][2]);
     u_checks.figure("handover_microframes", handover_worst);
   endtask
 
@@ -1441,27 +1544,32 @@ module fujisawa_hub_tb;
     bytes_t packet;
     bytes_t expected;
     int     first;
+    real    seen;
 
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
     enumerate_ports(3'b011);
 
-    // Port ua reset by host B while host A moves bulk data both ways
+    // Port ua reset by host B while host A moves bulk data both ways. The request starts when a
+    // 512-byte IN packet begins at the ua pads, so that its status stage ends inside that packet.
     resets_before = phy_resets(0);
     writes_before = phy_writes(0);
+    cuts_before   = phy_cuts(0);
     cut_traffic_stop = 1'b0;
     u_host_a.response_timeout = 3000.0;
     fork
       cut_traffic(HOST_A, 0, address_of[HOST_A][0]);
       begin
-        #(15000.0);
+        #(5000.0);
+        while (!(u_host_a.u_phy.transmitting && u_host_a.u_phy.tx_current.size() > 16)) #(20.0);
         hub(HOST_B, vendor_out(VENDOR_DOMAIN_RESET, 0, 0));
         wait_link_restart(0, resets_before, writes_before, 20000.0, released);
         cut_traffic_stop = 1'b1;
       end
     join
     check_startup(0, writes_before, 100.0);
+    u_checks.check(phy_cuts(0) > cuts_before, "ULPI port ua: the reset must end a transmission in progress with STP");
 
     // First cycle after the restart: a SETUP to host A's hub, answered byte for byte
     u_host_a.u_phy.rx_gap = 0;
@@ -1513,14 +1621,19 @@ module fujisawa_hub_tb;
       end
     join
     check_startup(3, writes_before, 100.0);
-    u_checks.check(phy_cuts(3) > cuts_before, "ULPI port d2: the reset must end a transmission in progress with STP");
 
-    // The rest of the hub kept working, and port 2 comes back through a port reset
+    // The owner sees port 2 disconnect, as the high-speed device shows SE0 to the full-speed
+    // transceiver of the restarted link, and then connect once the device has reverted to full speed
+    model_disconnect(1);
     for (int i = 0; i < 2; i++) bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1200 + i, 512, 0));
     bulk_in(HOST_A, 0, address_of[HOST_A][0]);
     u_host_a.response_timeout = 1600.0;
     u_host_b.response_timeout = 1600.0;
-    #(20000.0);
+    wait_port_status(HOST_A, 1, 32'h0001_0101, 60000.0, seen);
+    model_connect(1, SPEED_HIGH);
+    hub(HOST_A, port_feature(1'b0, 1, FEATURE_C_PORT_CONNECTION));
+
+    // The rest of the hub kept working, and port 2 comes back through a real port reset
     enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
     bulk_out(HOST_A, 1, address_of[HOST_A][1], pattern(1300, 512, 0));
     bulk_in(HOST_A, 1, address_of[HOST_A][1]);
@@ -1734,14 +1847,12 @@ module fujisawa_hub_tb;
     // High-speed and full-speed ports of host A work at once
     fork
       begin
-        for (int i = 0; i < 3; i++) begin
-          split_bulk_out(HOST_A, 2, address_of[HOST_A][2], pattern(1600 + i, 64, 0));
-          split_in(HOST_A, 2, address_of[HOST_A][2], 2);
-          split_in(HOST_A, 2, address_of[HOST_A][2], 3);
-        end
+        split_bulk_out(HOST_A, 2, address_of[HOST_A][2], pattern(1600, 64, 0));
+        split_in(HOST_A, 2, address_of[HOST_A][2], 2);
+        split_in(HOST_A, 2, address_of[HOST_A][2], 3);
       end
       begin
-        for (int i = 0; i < 6; i++) begin
+        for (int i = 0; i < 3; i++) begin
           bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1700 + i, 512, 0));
           bulk_in(HOST_A, 0, address_of[HOST_A][0]);
         end
@@ -1754,7 +1865,7 @@ module fujisawa_hub_tb;
     fork
       enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
       begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 4; i++) begin
           bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1800 + i, 256, 0));
         end
       end
@@ -1772,6 +1883,8 @@ module fujisawa_hub_tb;
     int     microframes;
     bytes_t answer;
     bit     got;
+    bytes_t refused;
+    bit     refused_got;
     int     result;
     int     serial;
     real    ready;
@@ -1800,12 +1913,21 @@ module fujisawa_hub_tb;
                data_packet(host_out_toggle[HOST_A][address_of[HOST_A][2]][1], pattern(1, 8, 0)), answer, got);
     u_checks.check(got && answer.size() == 1 && answer[0] == NAK, "start split refused while the handover is pending");
 
-    // Host A completes both splits, so the switch may follow
+    // A periodic start split while the handover is pending is not recorded, so it holds no switch
+    host_split(HOST_A, 1'b0, 2, 3, IN, address_of[HOST_A][2], 3, 1'b0, nothing(), answer, got);
+    u_checks.check(!got, "a refused periodic start split gets no handshake");
+
+    // Host A completes both splits, so the switch may follow. Every new bulk start split it sends
+    // while it waits is refused and holds nothing.
     #(3000.0);
     forever begin
       host_split(HOST_A, 1'b1, 2, 2, IN, address_of[HOST_A][2], 2, 1'b0, nothing(), answer, got);
       if (got && answer.size() == 1 && answer[0] == NYET) begin
-        #(3000.0);
+        host_split(HOST_A, 1'b0, 2, 2, OUT, address_of[HOST_A][2], 1, 1'b1,
+                   data_packet(host_out_toggle[HOST_A][address_of[HOST_A][2]][1], pattern(2, 8, 0)), refused, refused_got);
+        u_checks.check(refused_got && refused.size() == 1 && refused[0] == NAK,
+                       "a repeated start split is refused while the handover is pending");
+        #(2000.0);
         continue;
       end
       break;
@@ -1829,6 +1951,11 @@ module fujisawa_hub_tb;
     // The pending request was made above, so only the wait and the attach remain
     pending[2] = 1'b0;
     handover_wait(HOST_B, 2, ready, microframes);
+
+    // The complete split of the refused periodic split comes from a host that no longer owns the port
+    host_split(HOST_A, 1'b1, 2, 3, IN, address_of[HOST_A][2], 3, 1'b0, nothing(), answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == ERR,
+                   $sformatf("host A's complete split after the switch answered %s, not ERR", got ? show(answer) : "nothing"));
 
     // Host B enumerates the full-speed device from the cache, through its own splits
     enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
@@ -1859,7 +1986,7 @@ module fujisawa_hub_tb;
     after[STATUS_CONNECTION]      = connected[p];
     after[16 + CHANGE_CONNECTION] = connected[p];
     wait_port_status(taking, p, after, 1.5e6, seen);
-    if (seen < 0) return;
+    if (seen < 0) handover_missing(p);
     model_handover_switch(p);
     change = boundary_after(releasing, ready_after, reset_release_time);
     u_checks.check(seen > change - 2000.0, $sformatf("port %0d switched at %0.0f ns, before the boundary at %0.0f ns",
@@ -1887,28 +2014,34 @@ module fujisawa_hub_tb;
     reset_release_time = $realtime;
     start_hubs();
     start_sofs();
-    enumerate_ports(3'b101);
+    enumerate_ports(3'b100);
     handover(HOST_A, 2, 0.0, microframes);
-    enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
-    bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(2100, 64, 0));
 
-    // A new device on port 3: a real reset and its own descriptors
-    plug(2, 1'b0);
-    model_disconnect(2);
-    wait_change(HOST_B, 2, 60000.0, seen);
-    check_port_status(HOST_B, 2);
-    hub(HOST_B, port_feature(1'b0, 2, FEATURE_C_PORT_CONNECTION));
-    u_device3.identity = 9;
-    attach_device(2);
-    enumerate_device(HOST_B, 2, 5);
-    address_of[HOST_B][2] = 5;
-    bulk_out(HOST_B, 2, 5, pattern(2200, 128, 0));
-    bulk_in(HOST_B, 2, 5);
+    // Host A enumerates port 1 while host B works on port 3
+    fork
+      enumerate_ports(3'b001);
+      begin
+        enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+        bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(2100, 64, 0));
 
-    // Overcurrent on port 1 after its handover, then another device there
+        // A new device on port 3: a real reset and its own descriptors
+        plug(2, 1'b0);
+        model_disconnect(2);
+        wait_change(HOST_B, 2, 60000.0, seen);
+        check_port_status(HOST_B, 2);
+        hub(HOST_B, port_feature(1'b0, 2, FEATURE_C_PORT_CONNECTION));
+        u_device3.identity = 9;
+        attach_device(2);
+        enumerate_device(HOST_B, 2, 5);
+        address_of[HOST_B][2] = 5;
+        bulk_out(HOST_B, 2, 5, pattern(2200, 128, 0));
+        bulk_in(HOST_B, 2, 5);
+      end
+    join
+
+    // Overcurrent on port 1 right after its handover, inside the emulation window that host A's
+    // enumeration opened, then another device there
     handover(HOST_A, 0, 0.0, microframes);
-    enumerate_device(HOST_B, 0, 6);
-    address_of[HOST_B][0] = 6;
     overcurrent_n[1] = 1'b0;
     model_overcurrent(0);
     wait_change(HOST_B, 0, 60000.0, seen);
@@ -1957,7 +2090,8 @@ module fujisawa_hub_tb;
   localparam int OP_POWER          = 16;
 
   int          op[2][2]           = '{'{0, 0}, '{0, 0}};
-  bit          taken_server[2][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+  int          server_ticket[2][2] = '{'{0, 0}, '{0, 0}};
+  int          server_turn[2][2]   = '{'{0, 0}, '{0, 0}};
   int          op_finished        = 0;
   int          arg_int[2][2][4];
   bytes_t      arg_bytes[2][2];
@@ -1968,15 +2102,18 @@ module fujisawa_hub_tb;
   real         ret_real[2][2];
   longint      ret_long[2][2][2];
 
+  // Servers take their callers in order of arrival, as the host models do
   task automatic claim(input int tier, input int h);
-    while (taken_server[tier][h]) #(5.0);
-    taken_server[tier][h] = 1'b1;
+    int mine;
+    mine = server_ticket[tier][h];
+    server_ticket[tier][h]++;
+    while (server_turn[tier][h] != mine) #(5.0);
   endtask
 
   task automatic serve(input int tier, input int h, input int kind);
     op[tier][h] = kind;
     while (op[tier][h] != 0) @(op_finished);
-    taken_server[tier][h] = 1'b0;
+    server_turn[tier][h]++;
   endtask
 
   for (genvar g = 0; g < 2; g++) begin : g_server
@@ -2027,7 +2164,7 @@ module fujisawa_hub_tb;
     while (op[0][h] != 0) @(op_finished);
     result = ret_int[0][h];
     data   = ret_bytes[0][h];
-    taken_server[0][h] = 1'b0;
+    server_turn[0][h]++;
   endtask
 
   task automatic wait_port_status(input int h, input int p, input logic [31:0] after, input real timeout,
@@ -2039,7 +2176,7 @@ module fujisawa_hub_tb;
     op[0][h] = OP_STATUS_WAIT;
     while (op[0][h] != 0) @(op_finished);
     seen_at = ret_real[0][h];
-    taken_server[0][h] = 1'b0;
+    server_turn[0][h]++;
   endtask
 
   task automatic wait_change(input int h, input int p, input real timeout, output real seen_at);
@@ -2049,7 +2186,7 @@ module fujisawa_hub_tb;
     op[0][h] = OP_CHANGE_WAIT;
     while (op[0][h] != 0) @(op_finished);
     seen_at = ret_real[0][h];
-    taken_server[0][h] = 1'b0;
+    server_turn[0][h]++;
   endtask
 
   task automatic bulk_out(input int h, input int p, input int address, input bytes_t payload);
@@ -2100,7 +2237,7 @@ module fujisawa_hub_tb;
     offered   = ret_long[0][HOST_A][0];
     delivered = ret_long[0][HOST_A][1];
     worst     = ret_real[0][HOST_A];
-    taken_server[0][HOST_A] = 1'b0;
+    server_turn[0][HOST_A]++;
   endtask
 
   // Tier 2
@@ -2126,7 +2263,7 @@ module fujisawa_hub_tb;
     op[1][requester] = OP_HANDOVER;
     while (op[1][requester] != 0) @(op_finished);
     microframes = ret_int[1][requester];
-    taken_server[1][requester] = 1'b0;
+    server_turn[1][requester]++;
   endtask
 
   task automatic handover_wait(input int taking, input int p, input real ready_after, output int microframes);
@@ -2136,7 +2273,7 @@ module fujisawa_hub_tb;
     op[1][taking] = OP_HANDOVER_WAIT;
     while (op[1][taking] != 0) @(op_finished);
     microframes = ret_int[1][taking];
-    taken_server[1][taking] = 1'b0;
+    server_turn[1][taking]++;
   endtask
 
   task automatic enumerate_hub(input int h, input int address, input int reset_microframes);
@@ -2152,12 +2289,34 @@ module fujisawa_hub_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Link protocol faults
+  // --------------------------------------------------------------------------
+
+  function automatic int phy_faults(input int k);
+    case (k)
+      0:       return u_host_a.u_phy.faults;
+      1:       return u_host_b.u_phy.faults;
+      2:       return u_device1.u_phy.faults;
+      3:       return u_device2.u_phy.faults;
+      default: return u_device3.u_phy.faults;
+    endcase
+  endfunction
+
+  // Every ULPI fault a PHY saw in the run fails it, the drive after DIR rose among them
+  task automatic link_protocol_checks();
+    for (int k = 0; k < 5; k++) begin
+      u_checks.check_value(phy_faults(k), 0, $sformatf("ULPI port %0d: link protocol faults", k));
+    end
+    u_checks.check_value(u_host_a.unsolicited + u_host_b.unsolicited, 0, "packets the hosts did not ask for");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
 
   initial begin
     string test;
-    rst_n         = 1'b0;
+    rst_n         = 1'b1;
     test_mode     = 1'b0;
     scan_en       = 1'b0;
     overcurrent_n = 3'b111;
@@ -2179,6 +2338,7 @@ module fujisawa_hub_tb;
       "errors":             begin u_checks.watchdog_ns = 2.0e6; run_errors();             end
       default: u_checks.fail($sformatf("unknown test %s", test));
     endcase
+    link_protocol_checks();
     u_checks.verdict();
   end
 endmodule

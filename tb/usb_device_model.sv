@@ -35,6 +35,7 @@ module usb_device_model (
   int    in_kind         = 0;          // payload pattern of bulk IN
   bit    errors_expected = 1'b0;       // corrupted packets are part of the run
   int    bulk_nak        = 0;          // NAK this many bulk OUTs previous taking data
+  real   reversion_ns    = 10000.0;    // high-speed idle before reverting to full speed
 
   // --------------------------------------------------------------------------
   // State
@@ -206,6 +207,9 @@ module usb_device_model (
       token_open   = 1'b0;
       return;
     end
+
+    // A token after our data means that its handshake was lost, so a later ACK is not ours
+    if (is_token_pid(pid) || pid == SPLIT) awaiting_ack = 1'b0;
 
     // Tokens
     if (pid == SOF) begin
@@ -399,6 +403,27 @@ module usb_device_model (
         u_phy.line_state    = 2'b00;
         address             = 0;
         configuration       = 0;
+      end
+    end
+  end
+
+  // A high-speed device whose port transceiver leaves high speed outside a reset, as after a ULPI
+  // domain reset of the port, shows SE0 and then reverts to full speed with J on the bus. USB
+  // gives the reversion 3 ms of idle, which the bench shortens to reversion_ns.
+  initial begin
+    real since;
+    since = -1.0;
+    forever begin
+      #(1000.0);
+      if (connected && speed == SPEED_HIGH && !in_reset && !u_phy.mode_high_speed()) begin
+        if (since < 0.0) since = $realtime;
+        if ($realtime - since >= reversion_ns) begin
+          speed            = SPEED_FULL;
+          u_phy.line_state = 2'b01;
+          since            = -1.0;
+        end
+      end else begin
+        since = -1.0;
       end
     end
   end

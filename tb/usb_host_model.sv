@@ -30,6 +30,8 @@ module usb_host_model (
   real   response_timeout = 1600.0;   // ns from the end of our packet to the first answer
   real   guard_time       = 400.0;    // ns of silence after an answer
   int    retries          = 40;
+  real   ack_delay        = 50.0;     // ns from a good data packet to our ACK
+  real   status_at        = 0.0;      // earliest start of the status stage of a request without data
 
   // Transaction results
   localparam int RESULT_OK      = 0;
@@ -43,10 +45,14 @@ module usb_host_model (
   int    frame         = 0;
   int    microframe    = 0;
   real   sof_period    = 125000.0;
+  real   next_sof_time = 0.0;
+  real   sof_first     = 30000.0;    // first SOF after sof_enable
   real   sof_times[$];
   int    sofs_sent     = 0;
 
   int    taken         = 0;          // packets of the PHY log consumed
+  real   answer_time   = 0.0;        // last IN answered
+  real   ack_time      = 0.0;        // last ACK sent
   bit    expecting     = 1'b0;
   int    unsolicited   = 0;
   int    transactions  = 0;
@@ -59,8 +65,10 @@ module usb_host_model (
   // Bus ownership between the SOF generator and the test threads
   // --------------------------------------------------------------------------
 
-  task automatic take_bus();
-    while (bus_busy || sof_due) #(20.0);
+  // A transaction starts only when its longest duration, budget in ns, ends before the next SOF, as
+  // a host's end-of-microframe rule asks
+  task automatic take_bus(input real budget = 12000.0);
+    while (bus_busy || sof_due || (sof_enable && $realtime < next_sof_time && $realtime + budget > next_sof_time - 1000.0)) #(20.0);
     bus_busy = 1'b1;
   endtask
 
@@ -143,7 +151,7 @@ module usb_host_model (
                                  input byte unsigned data_pid, input bytes_t payload,
                                  output byte unsigned handshake_pid, output bit got);
     bytes_t answer;
-    take_bus();
+    take_bus(2000.0 + 20.0 * payload.size());
     exchange(token(token_pid, address, endpoint), data_packet(data_pid, payload), 1'b1, got, answer);
     handshake_pid = got && answer.size() == 1 ? answer[0] : 8'h00;
     if (got && answer.size() != 1) begin
@@ -156,10 +164,12 @@ module usb_host_model (
   // IN: the data packet or handshake; good data is acknowledged
   task automatic do_in_transaction(input int address, input int endpoint, input bit acknowledge,
                                 output bytes_t answer, output bit got);
-    take_bus();
+    take_bus(endpoint == 0 ? 3300.0 : 12300.0);
     exchange(token(IN, address, endpoint), nothing(), 1'b0, got, answer);
+    answer_time = $realtime;
     if (got && is_data_pid(answer[0]) && packet_good(answer) && acknowledge) begin
-      #(50.0);
+      #(ack_delay);
+      ack_time = $realtime;
       send(handshake(ACK));
     end
     quiet();
@@ -173,7 +183,7 @@ module usb_host_model (
                                    input bit with_data, input bytes_t data,
                                    input bit acknowledge,
                                    output bytes_t answer, output bit got);
-    take_bus();
+    take_bus(3500.0 + 20.0 * data.size());
     send(split_token(complete, hub_address, port, 1'b0, 1'b0, endpoint_type));
     exchange(token(token_pid, address, endpoint), data, with_data, got, answer);
     if (got && complete && is_data_pid(answer[0]) && packet_good(answer) && acknowledge) begin
@@ -298,6 +308,7 @@ module usb_host_model (
         result = RESULT_ERROR;
       end
     end else begin
+      while ($realtime < status_at) #(10.0);
       forever begin
         do_in_transaction(address, 0, 1'b1, answer, got);
         attempt++;
@@ -344,13 +355,23 @@ module usb_host_model (
     result  = RESULT_OK;
     answer  = {};
     attempt = 0;
-    do begin
+
+    // A periodic start split gets no handshake
+    if (endpoint_type == 3) begin
+      do_split_transaction(1'b0, hub_address, port, endpoint_type, token_pid, address, endpoint, with_data, data,
+                           1'b0, reply, got);
+      if (got) begin
+        report($sformatf("periodic start split to port %0d answered %s", port, show(reply)));
+        result = RESULT_ERROR;
+        return;
+      end
+    end else do begin
       do_split_transaction(1'b0, hub_address, port, endpoint_type, token_pid, address, endpoint, with_data, data,
                            1'b0, reply, got);
       attempt++;
       if (got && reply.size() == 1 && reply[0] == NAK) #(2000.0);
     end while (got && reply.size() == 1 && reply[0] == NAK && attempt < 40);
-    if (!(got && reply.size() == 1 && reply[0] == ACK)) begin
+    if (endpoint_type != 3 && !(got && reply.size() == 1 && reply[0] == ACK)) begin
       report($sformatf("start split to port %0d answered %s", port, got ? show(reply) : "nothing"));
       result = RESULT_ERROR;
       return;
@@ -426,7 +447,8 @@ module usb_host_model (
   localparam int DO_SPLIT_CONTROL = 6;
 
   int           command       = 0;
-  bit           server_taken  = 1'b0;
+  int           server_ticket = 0;
+  int           server_turn   = 0;
   int           arg_address   = 0;
   int           arg_endpoint  = 0;
   int           arg_port      = 0;
@@ -449,9 +471,13 @@ module usb_host_model (
     while (command != 0) @(command);
   endtask
 
+  // Callers are served in the order they came, so a thread that releases and claims again in one
+  // time step cannot starve the others
   task automatic claim();
-    while (server_taken) #(5.0);
-    server_taken = 1'b1;
+    int mine;
+    mine = server_ticket;
+    server_ticket++;
+    while (server_turn != mine) #(5.0);
   endtask
 
   initial begin
@@ -481,7 +507,7 @@ module usb_host_model (
     call(DO_CONTROL);
     result       = out_result;
     in_data      = out_data;
-    server_taken = 1'b0;
+    server_turn++;
   endtask
 
   task automatic out_transaction(input byte unsigned token_pid, input int address, input int endpoint,
@@ -496,7 +522,7 @@ module usb_host_model (
     call(DO_OUT);
     handshake_pid = out_pid;
     got           = out_got;
-    server_taken  = 1'b0;
+    server_turn++;
   endtask
 
   task automatic in_transaction(input int address, input int endpoint, input bit acknowledge,
@@ -508,7 +534,7 @@ module usb_host_model (
     call(DO_IN);
     answer       = out_data;
     got          = out_got;
-    server_taken = 1'b0;
+    server_turn++;
   endtask
 
   task automatic split_transaction(input bit complete, input int hub_address, input int port,
@@ -528,7 +554,7 @@ module usb_host_model (
     call(DO_SPLIT);
     answer       = out_data;
     got          = out_got;
-    server_taken = 1'b0;
+    server_turn++;
   endtask
 
   task automatic split_stage(input int hub_address, input int port, input int endpoint_type,
@@ -546,7 +572,7 @@ module usb_host_model (
     call(DO_SPLIT_STAGE);
     answer       = out_data;
     result       = out_result;
-    server_taken = 1'b0;
+    server_turn++;
   endtask
 
   task automatic split_control(input int hub_address, input int port, input int address, input bytes_t setup,
@@ -559,17 +585,20 @@ module usb_host_model (
     call(DO_SPLIT_CONTROL);
     result       = out_result;
     data         = out_data;
-    server_taken = 1'b0;
+    server_turn++;
   endtask
 
   // --------------------------------------------------------------------------
   // SOF generator
   // --------------------------------------------------------------------------
 
+  // SOFs keep a fixed 125 us grid, as USB asks. A grid that slips by the SOF's own length each
+  // microframe runs slower than the hub's timer, which then wraps just before every SOF.
   initial begin
     wait (sof_enable);
+    next_sof_time = $realtime + sof_first;
     forever begin
-      #(sof_period - 3000.0);
+      #(next_sof_time - 3000.0 - $realtime);
       sof_due = 1'b1;
       #(3000.0);
       if (sof_enable) begin
@@ -585,6 +614,7 @@ module usb_host_model (
         release_bus();
       end
       sof_due = 1'b0;
+      next_sof_time += sof_period;
     end
   end
 
