@@ -8,7 +8,7 @@ Fujisawa-HUB Design Review
 The plan was reviewed before design work against the requirements alone, by working concrete
 cases through it. Each fault below was shown with its failing case and the plan was corrected. The
 table gives the case in the chip's own terms, its severity, the fix, and the bench run or flow run
-that covers it. The status column is filled in from the results of those runs.
+that covers it. The status column gives the result of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +31,15 @@ that covers it. The status column is filled in from the results of those runs.
        until the link is ready the crossbar treats the port as absent and aborts a packet in
        progress.
      - test=domain_reset
-     - not run
+     - passes (bench, commit 2e83f02)
    * - R2
      - high
      - Host B owns port 3 and is unplugged or suspended. Host A's request is acknowledged, and the
        switch waits for an SOF from B that never comes.
      - The boundary comes from the releasing host's microframe timer, which keeps counting
        microframes without SOFs.
-     - test=handover
-     - not run
+     - test=handover_silent
+     - passes (bench, commit 2e83f02)
    * - R3
      - high
      - Host A gave port 1's device address 3, and host B's device on port 3 also has address 3.
@@ -50,7 +50,7 @@ that covers it. The status column is filled in from the results of those runs.
        Other addresses are replaced by one the device does not hold, and the CRC5 is corrected by
        the CRC of the address difference.
      - test=handover (colliding addresses), test=errors (bad CRC5 after rewrite)
-     - not run
+     - passes (bench, commit 2e83f02)
    * - R4
      - high
      - After a handover B's SET_CONFIGURATION is answered from the cache and never reaches the
@@ -60,7 +60,7 @@ that covers it. The status column is filled in from the results of those runs.
      - The hub answers only the port reset, GET_DESCRIPTOR and SET_ADDRESS, and forwards nothing
        it answers. Every other request is forwarded with the address rewritten.
      - test=handover (bulk OUT and IN after handover, toggles and handshakes checked)
-     - not run
+     - passes (bench, commit 2e83f02)
    * - R5
      - high
      - After port 3 moves to B, the device is swapped or an overcurrent cycles its power. B's reset
@@ -68,8 +68,8 @@ that covers it. The status column is filled in from the results of those runs.
        for B.
      - A disconnect, an overcurrent or a power-off invalidates the port's cache and map entries,
        after which the reset is real and the enumeration is captured again.
-     - test=disconnect
-     - not run
+     - test=handover_reconnect
+     - passes (bench, commit 2e83f02)
    * - R6
      - high
      - Host A owns a high-speed disk on port 1 and a full-speed keyboard on port 3. A's high-speed
@@ -79,7 +79,7 @@ that covers it. The status column is filled in from the results of those runs.
        speed and not in reset or suspend. Full- and low-speed ports are reached through their
        translators only.
      - test=translator
-     - not run
+     - passes (bench, commit 2e83f02)
    * - R7
      - high
      - A releases port 3 while its full-speed IN split runs on the translator. The map switches at
@@ -89,7 +89,7 @@ that covers it. The status column is filled in from the results of those runs.
        waits for a boundary with none of its splits held, and after eight boundaries the rest are
        dropped and answered with ERR.
      - ``make model`` (both Murphi models), test=handover_splits
-     - not run
+     - passes (bench, commit 2e83f02)
    * - R8
      - medium
      - A full-speed keyboard on port 3 is handed to B. B enumerates it through splits, but the cache
@@ -97,8 +97,8 @@ that covers it. The status column is filled in from the results of those runs.
        split, so the enumeration fails.
      - On full- and low-speed ports the translator gives the cached answers as complete split
        results and rewrites the addresses of the tokens it issues.
-     - test=translator
-     - not run
+     - test=handover_splits
+     - passes (bench, commit 2e83f02)
    * - R9
      - medium
      - Three rows of 191.34 um macros between 140 um bands leave 218 um channels. After the 40 um
@@ -106,7 +106,7 @@ that covers it. The status column is filled in from the results of those runs.
        density, while the spine stays at 18%.
      - Both hub controllers are placed in the spine, which brings channels and spine to about 50%.
      - placement run (local density of channels and spine, global route overflow)
-     - not run
+     - passes (placement run 10, no overflow at global route in run 12)
    * - R10
      - high
      - TXCMD is sent on the first entry. Entries 16.667 ns apart reach the core 17.4 or 8.7 ns
@@ -117,7 +117,7 @@ that covers it. The status column is filled in from the results of those runs.
        threshold is derived again with bit stuffing in the Fujisawa-HUB Specification, section
        4.3.
      - test=latency (both directions, worst phase, PHY clocks 500 ppm apart, stuffing-heavy data)
-     - not run
+     - passes in RTL at 172.9 ns (bench, commit 2e83f02), pad delays not included
    * - R11
      - high
      - Units are gated as a whole, but in idle the five PHY clocks run, each link samples DIR and
@@ -126,7 +126,7 @@ that covers it. The status column is filled in from the results of those runs.
      - Pad registers, the DIR and NXT monitor, pointer synchronizers and timers sit on small
        ungated branches, and the rest is gated by direction and activity.
      - test=idle and test=workload (idle ratio), clock report of every gate
-     - not run
+     - open: activity windows printed, idle power ratio not measured
 
 The budgets that the review recomputed and found closing were the ULPI output path, ULPI input
 setup and hold, the SRAM read path, SRAM hold buffering, core clock insertion, pad pitch and static

@@ -934,8 +934,8 @@ The sequence from a HANDOVER request to the switch is listed below.
    * - Step
      - Event
    * - 1
-     - The status stage of HANDOVER is answered. The hub fixes the target, the host that does not
-       own the port at that moment.
+     - The SETUP of HANDOVER is decoded, its permission judged (section 4.4) and its target fixed,
+       the host that does not own the port at that moment. The status stage is answered.
    * - 2
      - The host acknowledges the status stage. The handover of the port is pending, GET_OWNER shows
        it, and new start splits of the releasing host on the port are refused (section 7.4).
@@ -955,7 +955,10 @@ The sequence from a HANDOVER request to the switch is listed below.
        ``overcurrent_n`` low at the switch the new owner sees instead OVER_CURRENT 1, POWER 0 and
        CONNECTION 0.
 
-A request whose target already owns the port when the request takes effect has no effect.
+A request whose target already owns the port when the request takes effect has no effect. This
+covers a request of the owner whose status stage completes after the port has been switched by the
+other host's earlier request. An SOF repeated to the port is no transaction, so the releasing host's
+own SOF, which marks its boundary, never holds the switch back.
 
 6.3 Enumeration by the new owner
 --------------------------------
