@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Chip flow from RTL to the placed database
+# Chip flow from RTL to the GDS
 # ----------------------------------------------------------------------------
 
 THREADS  ?= 8
@@ -27,6 +27,14 @@ SCAN_DB       := $(BUILD)/scan/scan.odb
 PDN_DB        := $(BUILD)/pdn/pdn.odb
 GLOBAL_DB     := $(BUILD)/place/place.odb
 REPAIR_DB     := $(BUILD)/repair/repair.odb
+STITCH_DB     := $(BUILD)/stitch/stitch.odb
+CTS_DB        := $(BUILD)/cts/cts.odb
+GRT_DB        := $(BUILD)/grt/grt.odb
+ROUTE_DB      := $(BUILD)/route/route.odb
+FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
+
+# Stages after placement read their own settings, which leaves the placed database alone
+BACKEND  := $(STAGE) flow/backend.tcl
 
 # An OpenROAD stage writes its log beside its database and shows the log's end on failure
 define openroad_stage
@@ -34,8 +42,8 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place check-floorplan picture clean \
-        bench mutants model early check-placed ci
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts global-route route gds \
+        check-floorplan picture layout-picture clean bench mutants model early check-placed ci
 
 all: place
 
@@ -47,6 +55,11 @@ scan:         $(SCAN_DB)
 pdn:          $(PDN_DB)
 global-place: $(GLOBAL_DB)
 place:        $(REPAIR_DB)
+stitch:       $(STITCH_DB)
+cts:          $(CTS_DB)
+global-route: $(GRT_DB)
+route:        $(ROUTE_DB)
+gds:          $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -89,6 +102,42 @@ $(REPAIR_DB): $(GLOBAL_DB) flow/repair.tcl $(STAGE) $(SDC)
 	@cat $(@D)/reports/timing.rpt
 
 # ----------------------------------------------------------------------------
+# Scan chains, clock tree and routing
+# ----------------------------------------------------------------------------
+
+$(STITCH_DB): $(REPAIR_DB) flow/stitch.tcl $(BACKEND)
+	$(call openroad_stage,stitch)
+	@cat $(@D)/reports/chains.rpt
+
+$(CTS_DB): $(STITCH_DB) flow/cts.tcl flow/timing.tcl $(BACKEND) $(SDC)
+	$(call openroad_stage,cts)
+	@cat $(@D)/reports/timing.rpt $(@D)/reports/clocks_after.rpt
+
+$(GRT_DB): $(CTS_DB) flow/global_route.tcl flow/timing.tcl $(BACKEND)
+	$(call openroad_stage,global_route)
+	@cat $(@D)/reports/timing.rpt
+
+$(ROUTE_DB): $(GRT_DB) flow/route.tcl flow/timing.tcl $(BACKEND)
+	$(call openroad_stage,route)
+	@cat $(@D)/reports/timing.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The kit's seal ring and fill scripts need its technology loaded by name
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+UNFILLED    := $(BUILD)/final/$(DESIGN)_unfilled.gds
+
+# Fill leaves out Activ and GatPoly, whose step runs for longer than half an hour on this die
+$(FINAL_GDS): $(ROUTE_DB) flow/gds.tcl flow/gds.py $(BACKEND)
+	$(call openroad_stage,gds)
+	$(KLAYOUT) -r flow/gds.py -rd build=$(abspath $(BUILD)) > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	$(KLAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ \
+	  $(abspath $(UNFILLED)) > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
@@ -99,6 +148,11 @@ picture: runs/placement.png
 
 runs/placement.png: $(REPAIR_DB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/repair/picture.log flow/picture.tcl > /dev/null
+
+layout-picture: runs/layout.png
+
+runs/layout.png: $(ROUTE_DB) flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/route/picture.log flow/layout_picture.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off
@@ -127,4 +181,5 @@ ci: bench global-place check-placed early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
-	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair
+	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt \
+	       $(BUILD)/route $(BUILD)/final

@@ -9,3 +9,9 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 8,08_placed_figures.rst,55337,37792,7869,repair,-0.157,-2.125,0.036,0 (global route probe),not routed,867330,52.4,density 0.70; rebuffer chains removed
 9,08_placed_figures.rst,55337,37792,7869,repair,-0.440,-0.900,0.040,not routed,not routed,,,scratch; extra setup pass after hold repair; not taken
 10,08_placed_figures.rst,55186,37694,7894,repair,-0.074,-0.193,0.032,not routed,not routed,869566,52.3,final scripts; RTL of that moment
+11,11_scan_chains_and_clock_tree.rst,55257,37773,7894,repair,-0.149,-0.895,0.039,not routed,not routed,867672,52.4,RTL with scan out tie cells; ULPI inputs -14.4 from the driving cell on inout ports
+11,11_scan_chains_and_clock_tree.rst,52162,37773,7894,stitch,,,,not routed,not routed,878914,52.8,four chains of 1973 to 1974 flops; 20 lockup latches
+11,11_scan_chains_and_clock_tree.rst,56074,37773,7894,cts,-1.596,-4.592,0.029,not routed,not routed,989677,56.2,port_power outputs worst; register paths -0.021
+12,12_global_route.rst,56408,37773,7894,global route,-1.065,-9.015,-0.289,0,not routed,991907,56.3,global-route parasitics; register paths -0.497; four hold misses
+13,13_detailed_route_and_gds.rst,56408,37773,7894,route,-0.319,-1.195,-1.069,0,0,991907,56.3,extracted; constraints of 16:02; register hold -0.030; port_power hold -1.07; 18 antenna nets
+13,13_detailed_route_and_gds.rst,56452,37773,7894,route,-0.316,-1.104,-1.069,0,0,992147,56.3,after two antenna rounds (44 diodes); antenna 0; GDS with seal ring and metal fill

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# backend.tcl
+# Settings of the stages from scan stitching to GDS
+# ----------------------------------------------------------------------------
+
+# These stages read their settings here, so that a change to them rebuilds nothing
+# ahead of the stitched database.
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+set scan_chain_count      4
+set scan_domain_order     {d1 ua core ub d3 d2}
+set lockup_latch          sg13g2_dllrq_1
+set scan_out_buffer       sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer       sg13g2_buf_16
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+array set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode         sg13g2_antennanp
+set filler_cells          {sg13g2_fill_2 sg13g2_fill_1}
+set route_threads         $threads
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+set final_name            fujisawa_hub

@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# layout_picture.tcl
+# Picture of the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+
+read_db $build/route/route.odb
+
+# As for the placement picture, the viewer runs from a plain session
+set view_script [file join $build route picture_view.tcl]
+set view [open $view_script w]
+puts $view {
+gui::fit
+gui::set_display_controls "Nets/Power"             visible false
+gui::set_display_controls "Nets/Ground"            visible false
+gui::set_display_controls "Misc/Instances/*"       visible false
+gui::set_display_controls "Misc/Scale bar"         visible true
+}
+puts $view "save_image -resolution 2 $root/runs/layout.png"
+close $view
+
+gui::show "source $view_script" false
