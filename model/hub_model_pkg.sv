@@ -510,8 +510,10 @@ package hub_model_pkg;
     case (feature)
       FEATURE_PORT_POWER: power[host][port] = 1'b1;
       FEATURE_PORT_RESET: begin
-        in_reset[host][port] = 1'b1;
-        enable[host][port]   = 1'b0;
+        in_reset[host][port]        = 1'b1;
+        enable[host][port]          = 1'b0;
+        port_speed_high[host][port] = 1'b0;
+        port_speed_low[host][port]  = 1'b0;
         // A real reset clears the port's cache and map entries
         if (!emulating[port]) begin
           model_invalidate(port);

@@ -514,6 +514,9 @@ module fujisawa_hub_tb;
   int  resets_at_request[PORTS]   = '{0, 0, 0};
   bit  emulated_at_request[PORTS] = '{1'b0, 1'b0, 1'b0};
 
+  // Status read that first showed the end of each port's last reset
+  real reset_finished[PORTS]      = '{-1.0, -1.0, -1.0};
+
   task automatic request_reset(input int h, input int p);
     resets_at_request[p]   = device_resets(p);
     emulated_at_request[p] = emulating[p];
@@ -534,6 +537,7 @@ module fujisawa_hub_tb;
     reset_requested[p] = -1.0;
     wait_port_status(h, p, status_after_reset(h, p), 12.0e6, finished);
     if (finished < 0) return;
+    reset_finished[p] = finished;
     model_reset_done(h, p);
 
     // Length from the request to the status read, within a microframe and the polling step
@@ -1058,6 +1062,9 @@ module fujisawa_hub_tb;
 
   real handover_worst = 0.0;
 
+  // Releasing host's boundary at which each port last changed owner
+  real switch_time[PORTS] = '{-1.0, -1.0, -1.0};
+
   // Releasing host's first microframe boundary after a time, from its SOFs or its free-running timer
   function automatic real boundary_after(input int h, input real after_time, input real reset_release);
     real last;
@@ -1117,6 +1124,7 @@ module fujisawa_hub_tb;
 
     // The switch is made at the releasing host's boundary, once its open work is done
     change = boundary_after(releasing, acknowledged > ready_after ? acknowledged : ready_after, reset_release_time);
+    switch_time[p] = change;
     u_checks.check(seen > change - 2000.0,
                    $sformatf("port %0d changed owner at %0.0f ns, before the releasing host's boundary at %0.0f ns",
                              p + 1, seen, change));
@@ -1350,6 +1358,168 @@ module fujisawa_hub_tb;
     return restart;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Emulation window of a handed-over port
+  // --------------------------------------------------------------------------
+
+  function automatic bytes_t device_string(input int p, input int index);
+    case (p)
+      0:       return u_device1.string_descriptor(index);
+      1:       return u_device2.string_descriptor(index);
+      default: return u_device3.string_descriptor(index);
+    endcase
+  endfunction
+
+  // Between the switch and the end of the new owner's first reset, host h's SOFs reach port p's
+  // device one for one and in order, with nothing in between. The window starts 2 us after the
+  // releasing host's boundary, which leaves out its last packets before the switch, and ends with
+  // the new owner's SOF at which the reset ends, the last before the status read that showed it.
+  function automatic void check_sof_only(input int h, input int p);
+    int     window[$];
+    int     j;
+    real    start;
+    bytes_t expected;
+    bytes_t seen;
+    start = switch_time[p] + 2000.0;
+    for (int i = 0; i < rx_count(h); i++) begin
+      if (rx_time(h, i) > reset_finished[p]) break;
+      expected = rx_packet(h, i);
+      if (rx_time(h, i) > start && expected.size() > 0 && expected[0] == SOF) window.push_back(i);
+    end
+    u_checks.check(window.size() >= 2,
+                   $sformatf("port %0d: %0d SOFs of %s between the switch at %0.0f ns and the enable at %0.0f ns",
+                             p + 1, window.size(), host_name(h), switch_time[p], reset_finished[p]));
+
+    j = 0;
+    while (j < tx_count(p + 2) && tx_time(p + 2, j) < start) j++;
+    foreach (window[n]) begin
+      expected = rx_packet(h, window[n]);
+      if (j >= tx_count(p + 2)) begin
+        u_checks.fail($sformatf("port %0d: %s's SOF at %0.0f ns never reached the device before its enable",
+                                p + 1, host_name(h), rx_time(h, window[n])));
+        break;
+      end
+      seen = tx_packet(p + 2, j);
+      u_checks.check(same(seen, expected) && !tx_aborted(p + 2, j) && tx_time(p + 2, j) > rx_time(h, window[n])
+                     && tx_time(p + 2, j) < rx_time(h, window[n]) + 1000.0,
+                     $sformatf("port %0d before its enable: %s's SOF %s at %0.0f ns, the device got %s%s at %0.0f ns",
+                               p + 1, host_name(h), show(expected), rx_time(h, window[n]), show(seen),
+                               tx_aborted(p + 2, j) ? " aborted" : "", tx_time(p + 2, j)));
+      j++;
+    end
+  endfunction
+
+  // Address and configuration of the device survive an emulated reset
+  function automatic void check_device_kept(input int p, input int address);
+    u_checks.check_value(device_address(p), address,
+                         $sformatf("port %0d: device address after an emulated reset", p + 1));
+    u_checks.check_value(device_configuration(p), 1,
+                         $sformatf("port %0d: device configuration after an emulated reset", p + 1));
+  endfunction
+
+  // A string descriptor that the first owner never read is answered by the device, whatever
+  // address the new owner sends it to, and the device sees the setup on its own address
+  task automatic forwarded_string(input int h, input int p, input int address, input int index);
+    bytes_t setup;
+    bytes_t data;
+    bytes_t packet;
+    int     result;
+    int     requests_before;
+    int     sent_before;
+    bit     found;
+    setup           = setup_bytes(8'h80, REQ_GET_DESCRIPTOR, 16'h0300 | index, index == 0 ? 0 : 16'h0409, 255);
+    requests_before = device_requests(p);
+    sent_before     = tx_count(p + 2);
+    device_control(h, p, address, setup, result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: string %0d on port %0d at address %0d", host_name(h), index,
+                                                      p + 1, address));
+    u_checks.check_bytes(data, device_string(p, index), $sformatf("%s: string %0d on port %0d at address %0d",
+                                                                  host_name(h), index, p + 1, address));
+    u_checks.check_value(device_requests(p), requests_before + 1,
+                         $sformatf("port %0d: string %0d requests reaching the device", p + 1, index));
+    if (device_requests(p) == requests_before + 1) begin
+      u_checks.check_bytes(device_request(p, requests_before), setup, $sformatf("port %0d: forwarded setup", p + 1));
+    end
+
+    found = 1'b0;
+    for (int i = sent_before; i + 1 < tx_count(p + 2) && !found; i++) begin
+      packet = tx_packet(p + 2, i + 1);
+      if (same(packet, data_packet(DATA0, setup))) begin
+        found = 1'b1;
+        u_checks.check_bytes(tx_packet(p + 2, i), token(SETUP, device_address(p), 0),
+                             $sformatf("port %0d: setup token of string %0d sent to address %0d", p + 1, index, address));
+      end
+    end
+    u_checks.check(found, $sformatf("port %0d: setup of string %0d not seen at the device's pads", p + 1, index));
+  endtask
+
+  // The new owner's enumeration of a handed-over port, with a second reset and descriptors the
+  // first owner never read inside the window
+  task automatic enumerate_in_window(input int h, input int p, input int address);
+    int     result;
+    bytes_t data;
+    int     requests_before;
+    int     kept_address;
+    kept_address = device_address(p);
+    u_checks.check(emulating[p],
+                   $sformatf("port %0d: handover to %s opened no emulation window", p + 1, host_name(h)));
+
+    // First reset, SOFs alone until the port is enabled
+    reset_port(h, p);
+    check_sof_only(h, p);
+    check_device_kept(p, kept_address);
+
+    requests_before = device_requests(p);
+    device_control(h, p, 0, get_descriptor(1, 64), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: GET_DESCRIPTOR of port %0d's device", host_name(h), p + 1));
+    u_checks.check_bytes(data, device_descriptor(p), $sformatf("%s: device descriptor on port %0d", host_name(h), p + 1));
+    u_checks.check_value(device_requests(p), requests_before,
+                         $sformatf("port %0d: cached device descriptor reached the device", p + 1));
+    forwarded_string(h, p, 0, 0);
+
+    // Second reset inside the window
+    reset_port(h, p);
+    check_device_kept(p, kept_address);
+
+    requests_before = device_requests(p);
+    device_control(h, p, 0, setup_bytes(8'h00, REQ_SET_ADDRESS, address, 0, 0), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: SET_ADDRESS %0d on port %0d", host_name(h), address, p + 1));
+    model_set_address(p, address);
+    u_checks.check_value(device_requests(p), requests_before,
+                         $sformatf("port %0d: cached SET_ADDRESS reached the device", p + 1));
+    forwarded_string(h, p, address, 2);
+
+    requests_before = device_requests(p);
+    device_control(h, p, address, get_descriptor(2, 255), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: configuration descriptor on port %0d", host_name(h), p + 1));
+    u_checks.check_bytes(data, device_configuration_descriptor(p),
+                         $sformatf("%s: configuration descriptor on port %0d", host_name(h), p + 1));
+    u_checks.check_value(device_requests(p), requests_before,
+                         $sformatf("port %0d: cached configuration descriptor reached the device", p + 1));
+    check_device_kept(p, kept_address);
+
+    device_control(h, p, address, setup_bytes(8'h00, REQ_SET_CONFIGURATION, 1, 0, 0), result, data);
+    u_checks.check_value(result, RESULT_OK, $sformatf("%s: SET_CONFIGURATION on port %0d", host_name(h), p + 1));
+    model_set_configuration(p, 1);
+    host_toggles_reset(h, address);
+    u_checks.check_value(device_requests(p), requests_before + 1,
+                         $sformatf("port %0d: SET_CONFIGURATION must reach the device once", p + 1));
+  endtask
+
+  // The owner's reset after its SET_CONFIGURATION is real, and the enumeration after it reaches
+  // the device
+  task automatic enumerate_after_window(input int h, input int p, input int address);
+    int requests_before;
+    requests_before = device_requests(p);
+    enumerate_device(h, p, address);
+    u_checks.check_value(device_requests(p), requests_before + 4,
+                         $sformatf("port %0d: enumeration after a real reset must reach the device", p + 1));
+    if (device_requests(p) == requests_before + 4) begin
+      u_checks.check_bytes(device_request(p, requests_before), get_descriptor(1, 64),
+                           $sformatf("port %0d: first request after the real reset", p + 1));
+    end
+  endtask
+
   task automatic run_handover();
     int  microframes;
     int  duplicates_before;
@@ -1368,7 +1538,7 @@ module fujisawa_hub_tb;
     enumerate_ports(3'b100);
     handover(HOST_A, 2, 0.0, microframes);
     fork
-      enumerate_device(HOST_B, 2, 3);
+      enumerate_in_window(HOST_B, 2, 3);
       enumerate_ports(3'b001);
     join
 
@@ -1389,7 +1559,9 @@ module fujisawa_hub_tb;
     u_checks.check_value(u_host_b.u_phy.tx_count, answers_before, "packets to host B before its switch of port 1");
     handover_wait(HOST_B, 0, $realtime, microframes);
     address_of[HOST_B][0] = 4;
+
     enumerate_device(HOST_B, 0, 4);
+    enumerate_after_window(HOST_B, 0, 4);
 
     // Toggles start again at DATA0 on both ends, with one handshake for each packet
     duplicates_before = device_duplicates(0);
@@ -1424,7 +1596,15 @@ module fujisawa_hub_tb;
     u_checks.check(u_host_b.answer_time < u_host_a.ack_time && u_host_a.ack_time < u_host_b.ack_time
                    && u_host_b.ack_time < boundary - 300.0, "crossed handover requests not placed before the boundary");
     handover_wait(HOST_A, 0, u_host_a.ack_time, microframes);
-    #(timer_boundary(HOST_B, boundary + 1000.0) + 2000.0 - $realtime);
+
+    // Host A finds port 1's enumeration captured again after host B's real reset
+    fork
+      #(timer_boundary(HOST_B, boundary + 1000.0) + 2000.0 - $realtime);
+      begin
+        enumerate_device(HOST_A, 0, 3);
+        check_sof_only(HOST_A, 0);
+      end
+    join
     hub(HOST_A, vendor_in(VENDOR_GET_OWNER, 0, 0));
     hub(HOST_B, vendor_in(VENDOR_GET_OWNER, 0, 0));
     check_port_status(HOST_A, 0);
@@ -1989,6 +2169,7 @@ module fujisawa_hub_tb;
     if (seen < 0) handover_missing(p);
     model_handover_switch(p);
     change = boundary_after(releasing, ready_after, reset_release_time);
+    switch_time[p] = change;
     u_checks.check(seen > change - 2000.0, $sformatf("port %0d switched at %0.0f ns, before the boundary at %0.0f ns",
                                                      p + 1, seen, change));
     microframes = taking == HOST_A ? u_host_a.microframes_between(change, seen)

@@ -113,6 +113,20 @@ module usb_device_model (
              8'h07, 8'h05, 8'h83, 8'h03, 8'h08, 8'h00, 8'h04};
   endfunction
 
+  // Language table at index 0, else a text longer than one packet in UTF-16LE
+  function automatic bytes_t string_descriptor(input int index);
+    string  text;
+    bytes_t result;
+    if (index == 0) return '{8'h04, 8'h03, 8'h09, 8'h04};
+    text   = $sformatf("Fujisawa-HUB bench device %0d, string %0d", identity, index);
+    result = '{byte'(2 + 2 * text.len()), 8'h03};
+    for (int i = 0; i < text.len(); i++) begin
+      result.push_back(text[i]);
+      result.push_back(8'h00);
+    end
+    return result;
+  endfunction
+
   // Payload of bulk IN packet number n and of interrupt IN packet number n
   function automatic bytes_t bulk_in_payload(input int n);
     return pattern(identity * 65536 + n, in_length, in_kind);
@@ -163,6 +177,7 @@ module usb_device_model (
         case (value[15:8])
           8'h01:   full = device_descriptor();
           8'h02:   full = configuration_descriptor();
+          8'h03:   full = string_descriptor(value[7:0]);
           default: control_stall = 1'b1;
         endcase
         for (int i = 0; i < full.size() && i < length; i++) control_data.push_back(full[i]);
