@@ -31,7 +31,7 @@ that covers it. The status column gives the result of those runs.
        until the link is ready the crossbar treats the port as absent and aborts a packet in
        progress.
      - test=domain_reset
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R2
      - high
      - Host B owns port 3 and is unplugged or suspended. Host A's request is acknowledged, and the
@@ -39,7 +39,7 @@ that covers it. The status column gives the result of those runs.
      - The boundary comes from the releasing host's microframe timer, which keeps counting
        microframes without SOFs.
      - test=handover_silent
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R3
      - high
      - Host A gave port 1's device address 3, and host B's device on port 3 also has address 3.
@@ -50,7 +50,7 @@ that covers it. The status column gives the result of those runs.
        Other addresses are replaced by one the device does not hold, and the CRC5 is corrected by
        the CRC of the address difference.
      - test=handover (colliding addresses), test=errors (bad CRC5 after rewrite)
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R4
      - high
      - After a handover B's SET_CONFIGURATION is answered from the cache and never reaches the
@@ -60,7 +60,7 @@ that covers it. The status column gives the result of those runs.
      - The hub answers only the port reset, GET_DESCRIPTOR and SET_ADDRESS, and forwards nothing
        it answers. Every other request is forwarded with the address rewritten.
      - test=handover (bulk OUT and IN after handover, toggles and handshakes checked)
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R5
      - high
      - After port 3 moves to B, the device is swapped or an overcurrent cycles its power. B's reset
@@ -69,7 +69,7 @@ that covers it. The status column gives the result of those runs.
      - A disconnect, an overcurrent or a power-off invalidates the port's cache and map entries,
        after which the reset is real and the enumeration is captured again.
      - test=handover_reconnect
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R6
      - high
      - Host A owns a high-speed disk on port 1 and a full-speed keyboard on port 3. A's high-speed
@@ -79,7 +79,7 @@ that covers it. The status column gives the result of those runs.
        speed and not in reset or suspend. Full- and low-speed ports are reached through their
        translators only.
      - test=translator
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R7
      - high
      - A releases port 3 while its full-speed IN split runs on the translator. The map switches at
@@ -89,7 +89,7 @@ that covers it. The status column gives the result of those runs.
        waits for a boundary with none of its splits held, and after eight boundaries the rest are
        dropped and answered with ERR.
      - ``make model`` (both Murphi models), test=handover_splits
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R8
      - medium
      - A full-speed keyboard on port 3 is handed to B. B enumerates it through splits, but the cache
@@ -98,7 +98,7 @@ that covers it. The status column gives the result of those runs.
      - On full- and low-speed ports the translator gives the cached answers as complete split
        results and rewrites the addresses of the tokens it issues.
      - test=handover_splits
-     - passes (bench, commit 2e83f02)
+     - passes (bench, commit 09641fd)
    * - R9
      - medium
      - Three rows of 191.34 um macros between 140 um bands leave 218 um channels. After the 40 um
@@ -117,7 +117,7 @@ that covers it. The status column gives the result of those runs.
        threshold is derived again with bit stuffing in the Fujisawa-HUB Specification, section
        4.3.
      - test=latency (both directions, worst phase, PHY clocks 500 ppm apart, stuffing-heavy data)
-     - passes in RTL at 172.9 ns (bench, commit 2e83f02), pad delays not included
+     - passes in RTL at 172.9 ns (bench, commit 09641fd), pad delays not included
    * - R11
      - high
      - Units are gated as a whole, but in idle the five PHY clocks run, each link samples DIR and
@@ -156,7 +156,7 @@ plan had been fixed. Its cases and their outcomes are below.
      - From the switch until the new owner enables the port, the new owner's SOFs alone are passed
        to the port (``sof_only``). SOFs timed by the hub for a silent new owner are not provided.
      - test=handover
-     - hub-timed SOFs: not built yet
+     - passes (bench, commit 09641fd); hub-timed SOFs not built
    * - S2
      - high
      - The crossbar forwards a SETUP before it knows whether the cache answers it, so the device
@@ -164,28 +164,28 @@ plan had been fixed. Its cases and their outcomes are below.
      - The cache aborts the forwarded DATA0 before its end so the device drops it, acknowledges the
        SETUP itself and keeps the transfer's later endpoint 0 tokens from the device.
      - test=handover (no duplicate handshake, device sees no answered request)
-     - not run
+     - passes (bench, commit 09641fd)
    * - S3
      - medium
      - With a valid cache entry a host could never really reset a faulty device.
      - A port reset is emulated only from the switch until the new owner's first
        SET_CONFIGURATION completes. Later resets are real and invalidate the entry.
-     - test=handover (reset after configuration is real)
-     - not run
+     - test=handover (resets in the window emulated, the first after SET_CONFIGURATION real)
+     - passes (bench, commit 09641fd)
    * - S4
      - high
      - A descriptor that the first host never read has no cached answer.
      - The cache answers only when it holds every byte requested. Otherwise the request is
        forwarded to the device's own address, requests to address 0 before SET_ADDRESS included.
-     - test=handover (descriptor not read by the first owner)
-     - not run
+     - test=handover (string descriptors the first owner never read, before and after SET_ADDRESS)
+     - passes (bench, commit 09641fd)
    * - S5
      - medium
      - A ULPI domain reset during a transmit could leave its PHY transmitting.
      - STP is set to 1 asynchronously by the reset and stays high for two cycles after the
        release.
      - test=domain_reset
-     - not run
+     - passes (bench, commit 09641fd)
 
 The protocol models found eight further cases in the handover and split rules. They and the rules
 that fixed them are in the Fujisawa-HUB Specification, section 9.3, and each is a case of
