@@ -554,7 +554,15 @@ module ulpi_link
     end
   end
 
-  assign ready = startup_done;
+  // Ready leaves through a register, so that the core's synchronizer sees one
+  // flop and not the decode of the start-up step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= startup_done;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Connect, speed and chirp, downstream only

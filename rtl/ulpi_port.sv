@@ -191,10 +191,23 @@ module ulpi_port
     .sync_out (core_request)
   );
 
+  // The port reset is the owner's choice of two hosts' requests, so it is
+  // registered in the core before it crosses, to keep glitches out of the
+  // synchronizer
+  logic port_reset_core;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_reset_core <= 1'b0;
+    end else begin
+      port_reset_core <= port_reset;
+    end
+  end
+
   synchronizer u_port_reset_sync (
     .clk      (ulpi_clk),
     .rst_n    (ulpi_rst_n),
-    .async_in (port_reset),
+    .async_in (port_reset_core),
     .sync_out (port_reset_synced)
   );
 
