@@ -36,10 +36,11 @@ FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 # Stages after placement read their own settings, which leaves the placed database alone
 BACKEND  := $(STAGE) flow/backend.tcl
 
-# An OpenROAD stage writes its log beside its database and shows the log's end on failure
+# An OpenROAD stage writes its log beside its database and shows the end of its output on failure,
+# where a Tcl error appears that the log leaves out
 define openroad_stage
 	@mkdir -p $(@D)
-	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }
+	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
 .PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts global-route route gds \
@@ -177,7 +178,7 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # The checks that every landing runs
-ci: bench global-place check-placed early
+ci: bench mutants global-place check-placed early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \

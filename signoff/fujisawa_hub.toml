@@ -86,3 +86,34 @@ reason = "chip reset pin, asserted asynchronously and released through a synchro
 scheme = "synchroniser"
 from   = ["overcurrent_n*"]
 reason = "overcurrent flags from the port power switches, asynchronous to every clock"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings between the core and the ULPI ports
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_port_*.u_rx_fifo.g_*_sync[*].u_sync.async_in_reg",
+          "u_core.u_port_*.u_tx_fifo.g_*_sync[*].u_sync.async_in_reg",
+          "u_core.u_port_*.g_downstream.*.async_in_reg",
+          "u_core.u_port_*.request_level_reg",
+          "u_core.u_port_*.core_done_reg",
+          "u_core.u_port_*.u_link.ready_reg",
+          "u_core.u_port_*.port_reset_core_reg"]
+reason = "Gray pointers of the elasticity FIFOs, which change one bit at a time, and levels that hold for many cycles of the capturing clock: register request and done, link ready, connect and speed, port reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_clock_reset.g_domain[*].domain_hold_reg",
+          "u_core.u_clock_reset.g_domain[*].u_ulpi_reset.stage2_reg"]
+reason = "the domain reset hold from the core into each ULPI reset synchronizer, and the released ULPI reset synchronized back into the port's core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_port_*.u_rx_fifo.storage*_reg",
+          "u_core.u_port_*.u_tx_fifo.storage*_reg",
+          "u_core.u_port_*.request_address*_reg",
+          "u_core.u_port_*.request_write_reg",
+          "u_core.u_port_*.request_wdata*_reg",
+          "u_core.u_port_*.link_rdata*_reg"]
+reason = "FIFO words and register access fields, written before the Gray pointer or level that announces them and held until it has been synchronized"
