@@ -36,9 +36,10 @@ to 13 were built from commit adff11d and runs 08 to 10 from the RTL before it.
 | Core clock insertion from the pad | 3.5 ns or less | 1.75 to 2.97 ns | run 13 |
 | Hold buffers | under 8% of cell area | 0.8% placed | run 08 |
 | Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 13 |
+| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 52.5 mW | partial sign-off run on the run 13 database |
 | Idle power | at most 15% of full load | not measured | |
 | Static IR drop per core rail | 3% or less | not measured | |
-| Sign-off | SIGNOFF PASS | not run in full | |
+| Sign-off | SIGNOFF PASS | not run in full; timing, layout and crossings run on the run 13 database, misses in signoff/pending | |
 
 ## 2. Status
 
