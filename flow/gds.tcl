@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] backend.tcl]
 read_db $build/route/route.odb
 set block [ord::get_db_block]
 
+# Hold, clock and antenna cells added after the grid still have open supply pins
+global_connect
+
 file mkdir $build/final
 write_db  $build/final/$final_name.odb
 write_def $build/final/$final_name.def
