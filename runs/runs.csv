@@ -15,4 +15,4 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 12,12_global_route.rst,56408,37773,7894,global route,-1.065,-9.015,-0.289,0,not routed,991907,56.3,global-route parasitics; register paths -0.497; four hold misses
 13,13_detailed_route_and_gds.rst,56408,37773,7894,route,-0.319,-1.195,-1.069,0,0,991907,56.3,extracted; constraints of 16:02; register hold -0.030; port_power hold -1.07; 18 antenna nets
 13,13_detailed_route_and_gds.rst,56452,37773,7894,route,-0.316,-1.104,-1.069,0,0,992147,56.3,after two antenna rounds (44 diodes); antenna 0; GDS with seal ring and metal fill
-14,14_partial_signoff.rst,56408,37773,7894,sign-off (timing layout crossings),-2.910,,-1.095,0,0,992150,56.3,partial sign-off of the run 13 database; power 52.491 mW
+14,14_partial_signoff.rst,56452,37773,7894,sign-off (timing layout crossings),-2.910,,-1.095,0,0,992150,56.3,partial sign-off of the run 13 database; power 52.491 mW
