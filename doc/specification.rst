@@ -735,26 +735,39 @@ figures and fails on any check.
    * - Run
      - Contents
    * - test=enumerate
-     - enumeration of the hub by both hosts and of a device through it
+     - both hubs enumerated, port power pins, refused requests, a device enumerated through the hub
+       with bulk OUT and IN, PHY register read and write on own and foreign ports
    * - test=workload
-     - all five ports at line rate at once, ``port_mbps``, activity for power
+     - 512-byte bulk OUT and IN from both hosts on all five ports at once, ``port_mbps``, activity
+       for power
    * - test=idle
-     - 30,000 core cycles spanning two SOFs of each host, three devices configured, idle power
+     - 30,000 core cycles with three devices configured and only SOFs from both hosts, every SOF
+       checked at every owned port
    * - test=latency
-     - ``repeat_latency_ns`` in both directions at the worst phase and offset, PHY clocks 500 ppm
-       apart, stuffing-heavy data
+     - ``repeat_latency_ns`` in both directions over a phase sweep, PHY clocks 500 ppm apart,
+       stuffing-heavy data, no underrun
    * - test=handover
-     - handover with colliding requests, a silent releasing host, colliding addresses on both
-       hosts, ``handover_microframes``
+     - basic handover, colliding addresses on both hosts, toggles and single handshakes after
+       handover, refused and colliding requests, SOFs alone to the device until the new owner
+       enables the port, emulated and real resets, uncached descriptors forwarded,
+       ``handover_microframes``
+   * - test=handover_silent
+     - the releasing host sends no SOF, its timer gives the boundary
    * - test=handover_splits
-     - handover with periodic and non-periodic splits in flight, drop and error answers
+     - a full-speed device handed over with periodic and non-periodic splits in flight, refused
+       start splits, cached enumeration through splits, a split dropped after eight microframes and
+       answered with ERR
+   * - test=handover_reconnect
+     - disconnect, overcurrent and power-off after a handover, each followed by a new device
+       enumerated with its own descriptors
    * - test=translator
-     - full- and low-speed traffic through the translators, a full-speed device handed over
+     - bulk and interrupt splits to a full-speed device while a high-speed port is busy, a port in
+       reset receiving nothing
    * - test=domain_reset
-     - each ULPI domain reset alone in mid-traffic, then a packet in the first cycle after release
-   * - test=errors
-     - CRC5, CRC16 and PID errors, PHY register access from both hosts
-   * - test=disconnect
-     - disconnect and overcurrent after a handover, new device enumerated
+     - ULPI domains reset alone in mid-traffic, STP seen, start-up writes, the first packet after
+       release checked
    * - test=chip_reset
-     - ``rst_n`` in mid-traffic, no control output unknown after reset
+     - ``rst_n`` in mid-traffic, STP and port power in reset, an access in the first cycle after
+   * - test=errors
+     - a bad CRC5 token kept bad after the rewrite, bad CRC16, bad PID, RxError, a bad SETUP to the
+       hub

@@ -25,7 +25,7 @@ to 13 were built from commit adff11d and runs 08 to 10 from the RTL before it.
 | Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 09641fd |
 | Repeat latency, both ways, worst phase | at most 200 ns | 172.9 ns in RTL, pad delays not included | bench test=latency, commit 09641fd |
 | Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 09641fd |
-| Size | about 30,000 cells | 37,836 logic cells at FIFO_DEPTH 16 | synthesis, commit 9100e9f |
+| Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16 (33,470 at 8, which fails the bench) | synthesis, commit 3b463ca |
 | Core utilization | 52% | 52.3% placed, 56.3% routed | runs 10 and 13 |
 | Setup, clk_core, slow corner, placed | within 0.43 ns | -0.074 ns | run 10 |
 | Setup, ULPI clocks, slow corner, placed | within 0.83 ns | +0.069 ns (clk_ub) | run 10 |
@@ -49,7 +49,9 @@ testbench with its reference model, whose twelve runs all pass; the constraints 
 which the early sign-off run accepts; the flow from RTL through scan stitching, clock trees and
 routing to a GDS with seal ring and fill; the floorplan check.
 
-Open: the items in signoff/pending, each with its figure. The main ones are the core clock skew
+Open: the items in signoff/pending, each with its figure. The mutant check catches 19 of 30 mutants
+and 7 of 20 in control logic, below its bars, and the twelve bench runs take about 110 s against the
+40 s that keeps mutant and gate-level runs short. The other main items are the core clock skew
 (the tree builder balances the clock gates and SRAMs on a tree of their own), the setup misses on
 extracted parasitics, the ULPI input budget at the 10 pF board load, the idle power ratio, the
 static IR drop, the clock report, the scan shift simulation, the four-state simulation after reset
