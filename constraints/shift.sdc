@@ -52,6 +52,13 @@ set_input_delay  -clock clk_scan -min  1.0 $shift_inputs
 set_output_delay -clock clk_scan -max 20.0 $shift_outputs
 set_output_delay -clock clk_scan -min  0.0 $shift_outputs
 
+# The data pads are released combinationally from DIR, which the tester holds while it shifts. The
+# release is kept within half the shift period, written with the 20 ns input delay, which the timer
+# adds to the arrival, and the 20 ns output delay, which it takes off the bound.
+foreach port {ua ub d1 d2 d3} {
+  set_max_delay 60.0 -from [get_ports ulpi_${port}_dir] -to [get_ports ulpi_${port}_data*]
+}
+
 # The reset pin drives every flop directly in test mode and is held inactive while shifting
 set_max_delay 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
