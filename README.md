@@ -49,8 +49,8 @@ testbench with its reference model, whose twelve runs all pass; the constraints 
 which the early sign-off run accepts; the flow from RTL through scan stitching, clock trees and
 routing to a GDS with seal ring and fill; the floorplan check.
 
-Open: the items in signoff/pending, each with its figure. The mutant check catches 19 of 30 mutants
-and 7 of 20 in control logic, below its bars, and the twelve bench runs take about 110 s against the
+Open: the items in signoff/pending, each with its figure. The mutant check catches 20 of 30 mutants
+and 7 of 20 in control logic (commit eaaee79), below its bars, and the twelve bench runs take about 110 s against the
 40 s that keeps mutant and gate-level runs short. The other main items are the core clock skew
 (the tree builder balances the clock gates and SRAMs on a tree of their own), the setup misses on
 extracted parasitics, the ULPI input budget at the 10 pF board load, the idle power ratio, the
