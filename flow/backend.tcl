@@ -25,6 +25,19 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_buffer_distance   100
 
+# Delay cells for the branch balancing, longest first, each with its delay at the slow
+# corner into one clock pin, a little above the table's so that no branch passes the target
+set balance_stages {
+  {sg13g2_dlygate4sd3_1  0.66}
+  {sg13g2_dlygate4sd1_1  0.27}
+  {sg13g2_buf_1          0.14}
+}
+set balance_drive_cell    sg13g2_buf_4
+set cts_split_buffer      sg13g2_buf_8
+
+# Liberty's fanout limit, which the timer applies only when the design sets it
+set max_fanout            8
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 open_stage stitch
 set block [ord::get_db_block]
@@ -41,6 +42,19 @@ report_cts -out_file [stage_report cts cts.rpt]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+
+puts "clock fanout splits: [split_clock_fanout clkbuf_* $cts_split_buffer 8]"
+
+estimate_parasitics -placement
+clock_summary  [stage_report cts clocks_tree.rpt]
+
+# ----------------------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------------------
+
+set balance_count 0
+balance_clock clk_core $balance_stages [stage_report cts balance.rpt]
 
 detailed_placement
 estimate_parasitics -placement
@@ -67,6 +81,9 @@ if {[llength $chained] > 0} {
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# Timing repair leaves a few nets beyond Liberty's slew, capacitance and fanout limits
+repair_design -verbose
 
 # ----------------------------------------------------------------------------
 # Legalization
