@@ -29,6 +29,7 @@ GLOBAL_DB     := $(BUILD)/place/place.odb
 REPAIR_DB     := $(BUILD)/repair/repair.odb
 STITCH_DB     := $(BUILD)/stitch/stitch.odb
 CTS_DB        := $(BUILD)/cts/cts.odb
+HOLD_DB       := $(BUILD)/hold/hold.odb
 GRT_DB        := $(BUILD)/grt/grt.odb
 ROUTE_DB      := $(BUILD)/route/route.odb
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
@@ -43,8 +44,8 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts global-route route gds \
-        check-floorplan picture layout-picture clean bench mutants model early check-placed ci
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts shift-hold global-route route gds \
+        check-floorplan picture layout-picture clean bench mutants model early check-placed ci signoff
 
 all: place
 
@@ -58,6 +59,7 @@ global-place: $(GLOBAL_DB)
 place:        $(REPAIR_DB)
 stitch:       $(STITCH_DB)
 cts:          $(CTS_DB)
+shift-hold:   $(HOLD_DB)
 global-route: $(GRT_DB)
 route:        $(ROUTE_DB)
 gds:          $(FINAL_GDS)
@@ -110,11 +112,15 @@ $(STITCH_DB): $(REPAIR_DB) flow/stitch.tcl $(BACKEND)
 	$(call openroad_stage,stitch)
 	@cat $(@D)/reports/chains.rpt
 
-$(CTS_DB): $(STITCH_DB) flow/cts.tcl flow/timing.tcl $(BACKEND) $(SDC)
+$(CTS_DB): $(STITCH_DB) flow/cts.tcl flow/clock_balance.tcl flow/timing.tcl $(BACKEND) $(SDC)
 	$(call openroad_stage,cts)
 	@cat $(@D)/reports/timing.rpt $(@D)/reports/clocks_after.rpt
 
-$(GRT_DB): $(CTS_DB) flow/global_route.tcl flow/timing.tcl $(BACKEND)
+$(HOLD_DB): $(CTS_DB) flow/shift_hold.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc
+	$(call openroad_stage,shift_hold)
+	@cat $(@D)/reports/timing.rpt
+
+$(GRT_DB): $(HOLD_DB) flow/global_route.tcl flow/timing.tcl $(BACKEND)
 	$(call openroad_stage,global_route)
 	@cat $(@D)/reports/timing.rpt
 
@@ -163,7 +169,7 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # Each signoff run gets a folder of its own, because a run empties its folder first
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
@@ -180,7 +186,12 @@ model:
 # The checks that every landing runs
 ci: bench mutants global-place check-placed early
 
+# The complete sign-off run on the final database, both modes at every corner, then the
+# project's own checks. The signoff command ends with exit 0 when every miss is on the pending list.
+signoff: $(FINAL_GDS)
+	$(SIGNOFF) --out $(BUILD)/signoff/full
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
-	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt \
+	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt \
 	       $(BUILD)/route $(BUILD)/final

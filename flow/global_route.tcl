@@ -7,11 +7,12 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
-open_stage cts
+open_stage hold
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
 # Chip pins
@@ -50,8 +51,19 @@ estimate_parasitics -global_routing
 timing_summary [stage_report grt timing_before.rpt]
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Electrical and hold repair
 # ----------------------------------------------------------------------------
+
+# Repair after the tree leaves a few nets beyond Liberty's limits on routed wires. repair_design
+# runs on the first global routes, since a net that hold repair has changed has none until the
+# incremental route (RSZ-0074).
+repair_design -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report grt congestion_design.rpt]
+
+estimate_parasitics -global_routing
 
 # The routed clock wires move the tree's arrivals, and hold at the SRAM address pins and
 # between gated and free branches read -0.30 ns here while it was met after the tree.
