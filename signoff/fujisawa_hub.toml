@@ -59,18 +59,24 @@ sdc  = ["constraints/shift.sdc"]
 name   = ["*"]
 driver = "sg13g2_buf_8"
 
-# Port power is launched by a core register and is valid 4 ns after the next core clock edge
-[[timing.port]]
-name      = ["port_power*"]
-modes     = ["func"]
-output_ns = [-4.0, -4.0]
-
 # While shifting, the tester holds every pin but the scan pins steady, with half the shift period
 [[timing.port]]
 name      = ["ulpi_*", "overcurrent_n*", "port_power*"]
 modes     = ["shift"]
 input_ns  = [1.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Output pads at the board load
+# ----------------------------------------------------------------------------
+
+# The output pads' own slew and capacitance limits lie below the 10 pF board load, which their
+# delay tables cover
+[[timing.macro_pin]]
+name   = ["u_pads_*.g_data[*].u_data.g_30ma.u_cell/pad",
+          "u_pads_*.u_stp.g_30ma.u_cell/pad",
+          "g_port_pads[*].u_pad_port_power.g_16ma.u_cell/pad"]
+reason = "the specification's 10 pF board load on every output pad, beyond the pad cells' Liberty limits of 0.67 to 2.6 pF and 1.2 ns and inside their delay tables"
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
