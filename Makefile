@@ -190,8 +190,11 @@ ci: bench mutants global-place check-placed early
 # project's own checks. The signoff command ends with exit 0 when every miss is on the pending list.
 signoff: $(FINAL_GDS)
 	$(SIGNOFF) --out $(BUILD)/signoff/full
+	$(MAKE) own-checks
+
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
 	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt \
-	       $(BUILD)/route $(BUILD)/final
+	       $(BUILD)/route $(BUILD)/final $(BUILD)/checks

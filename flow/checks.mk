@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# The project's own sign-off checks on the final database
+# ----------------------------------------------------------------------------
+
+# Inputs of the checks. A damaged copy given on the command line replaces any of them.
+CHECK_DB    ?= $(BUILD)/final/$(DESIGN).odb
+CHECK_SPEF  ?= $(BUILD)/route/route.spef
+CHECK_RTL   ?= rtl
+CHECKS      ?= $(BUILD)/checks
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+SCAN_DIR    := $(CHECKS)/scan
+RESET_DIR   := $(CHECKS)/reset
+CLOCK_DIR   := $(CHECKS)/clock
+AREA_DIR    := $(CHECKS)/area
+
+.PHONY: own-checks scan-shift four-state clock-report area-report
+
+# Every check runs even when an earlier one fails, and the target fails if any did
+own-checks:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k scan-shift four-state clock-report area-report
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The netlist is written on every run and replaces the last one only if it differs,
+# so that a changed database rebuilds the simulator and an unchanged one does not
+scan-shift: $(CHECK_DB)
+	@mkdir -p $(SCAN_DIR)/database
+	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_OUT=$(abspath $(SCAN_DIR))/database \
+	  $(OPENROAD) -log $(SCAN_DIR)/scan_netlist.log flow/scan_netlist.tcl > $(SCAN_DIR)/scan_netlist.out 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/scan_netlist.out; exit 1; }
+	cmp -s $(SCAN_DIR)/database/$(DESIGN).v $(SCAN_DIR)/$(DESIGN).v || cp $(SCAN_DIR)/database/$(DESIGN).v $(SCAN_DIR)/$(DESIGN).v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SCAN_DIR)/simulator/scan_shift
+	cd $(SCAN_DIR) && \
+	  flops=$$(awk '$$1 == "scan_flops" {print $$2}' database/scan_cells.txt) && \
+	  window=$$(awk -v flops=$$flops '$$2 > longest {longest = $$2} END {quarter = int(flops / 4); print (longest > quarter ? longest : quarter) + 128}' database/chains.txt) && \
+	  simulator/scan_shift +scan_flops=$$flops +window=$$window \
+	    $$(awk '{printf "+traced%d=%d ", $$1, $$2}' database/chains.txt) > scan_shift.log 2>&1; \
+	  status=$$?; \
+	  awk '{printf "note  chain %d traced with %d flops and %d lockup latches\n", $$1, $$2, $$3}' database/chains.txt; \
+	  grep -E '^(pass|FAIL|scan shift)' scan_shift.log; exit $$status
+
+# Cell models come from the kit's Liberty, except the clock gate, which it describes
+# by a state table that the import leaves out
+$(SCAN_DIR)/cells.v: flow/checks.mk
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(SCAN_DIR)/cells.log -p "read_liberty -ignore_miss_func $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -ignore_miss_func $(KIT_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $@"
+
+$(SCAN_DIR)/simulator/scan_shift: $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)/cells.v tb/scan/scan_shift_tb.sv tb/scan/clock_gate_model.v
+	rm -rf $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+	  -Mdir $(@D) -o scan_shift tb/scan/scan_shift_tb.sv tb/scan/clock_gate_model.v \
+	  $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)/cells.v $(SRAM_MODELS) > $(SCAN_DIR)/verilator.log 2>&1 \
+	  || { grep -m 20 '%Error' $(SCAN_DIR)/verilator.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# Icarus cannot elaborate the RTL's variable indices into arrays of vectors, so Yosys
+# elaborates it first, with processes and memories left as they are and no optimization
+# that could resolve an unknown
+RTL_FILES := $(patsubst rtl/%,$(CHECK_RTL)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS)
+
+four-state: $(RTL_FILES) tb/reset/reset_tb.sv
+	@mkdir -p $(RESET_DIR)
+	$(YOSYS) -q -l $(RESET_DIR)/elaborate.log -p "\
+	  read_liberty -lib $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(KIT_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
+	  read_liberty -lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib; \
+	  read_slang $(RTL_FILES) --top $(DESIGN); hierarchy -top $(DESIGN); \
+	  proc; flatten; memory_collect; bwmuxmap; opt_clean; write_verilog -noattr $(RESET_DIR)/$(DESIGN)_rtl.v"
+	iverilog -g2012 -o $(RESET_DIR)/reset.vvp -s reset_tb tb/reset/reset_tb.sv $(RESET_DIR)/$(DESIGN)_rtl.v \
+	  $(KIT_MODELS) > $(RESET_DIR)/iverilog.log 2>&1 || { grep -v 'sorry: ifnone' $(RESET_DIR)/iverilog.log | head -20; exit 1; }
+	vvp -n $(RESET_DIR)/reset.vvp > $(RESET_DIR)/four_state.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|four-state)' $(RESET_DIR)/four_state.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# One OpenROAD session per corner, both at once. The report joins the two.
+clock_session = CHECK_CORNER=$(1) CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
+  CHECK_REPORT=$(abspath $(CLOCK_DIR))/clock_$(1).rpt \
+  $(OPENROAD) -log $(CLOCK_DIR)/clock_$(1).log flow/clock_report.tcl > $(CLOCK_DIR)/clock_$(1).out 2>&1
+
+clock-report: $(CHECK_DB) $(CHECK_SPEF) flow/clock_report.tcl $(SDC)
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/clock_slow.rpt $(CLOCK_DIR)/clock_fast.rpt $(CLOCK_DIR)/clock_report.rpt
+	$(call clock_session,slow) & slow_session=$$!; \
+	$(call clock_session,fast); fast=$$?; \
+	wait $$slow_session; slow=$$?; \
+	grep -h -E '^(pass|FAIL|clock_report)' $(CLOCK_DIR)/clock_slow.out $(CLOCK_DIR)/clock_fast.out; \
+	cat $(CLOCK_DIR)/clock_slow.rpt $(CLOCK_DIR)/clock_fast.rpt > $(CLOCK_DIR)/clock_report.rpt && \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+area-report: $(CHECK_DB) flow/area_report.tcl
+	@mkdir -p $(AREA_DIR)
+	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_REPORT=$(abspath $(AREA_DIR))/area.rpt \
+	  $(OPENROAD) -log $(AREA_DIR)/area_report.log flow/area_report.tcl > $(AREA_DIR)/area_report.out 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|area_report)' $(AREA_DIR)/area_report.out || tail -20 $(AREA_DIR)/area_report.out; exit $$status
