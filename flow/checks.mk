@@ -7,6 +7,7 @@
 CHECK_DB    ?= $(BUILD)/final/$(DESIGN).odb
 CHECK_SPEF  ?= $(BUILD)/route/route.spef
 CHECK_RTL   ?= rtl
+CHECK_SDC   ?= $(SDC)
 CHECKS      ?= $(BUILD)/checks
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -19,12 +20,13 @@ SCAN_DIR    := $(CHECKS)/scan
 RESET_DIR   := $(CHECKS)/reset
 CLOCK_DIR   := $(CHECKS)/clock
 AREA_DIR    := $(CHECKS)/area
+ULPI_DIR    := $(CHECKS)/ulpi
 
-.PHONY: own-checks scan-shift four-state clock-report area-report
+.PHONY: own-checks scan-shift four-state clock-report area-report ulpi-inputs
 
 # Every check runs even when an earlier one fails, and the target fails if any did
 own-checks:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k scan-shift four-state clock-report area-report
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k scan-shift four-state clock-report area-report ulpi-inputs
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -115,3 +117,16 @@ area-report: $(CHECK_DB) flow/area_report.tcl
 	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_REPORT=$(abspath $(AREA_DIR))/area.rpt \
 	  $(OPENROAD) -log $(AREA_DIR)/area_report.log flow/area_report.tcl > $(AREA_DIR)/area_report.out 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|area_report)' $(AREA_DIR)/area_report.out || tail -20 $(AREA_DIR)/area_report.out; exit $$status
+
+# ----------------------------------------------------------------------------
+# ULPI inputs at the board edge
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off slack of the bidirectional data pins, whose board driver the
+# constraints load with the 10 pF board load as well
+ulpi-inputs: $(CHECK_DB) $(CHECK_SPEF) $(CHECK_SDC) flow/ulpi_inputs.tcl
+	@mkdir -p $(ULPI_DIR)
+	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) CHECK_SDC=$(abspath $(CHECK_SDC)) \
+	  CHECK_REPORT=$(abspath $(ULPI_DIR))/ulpi_inputs.rpt \
+	  $(OPENROAD) -log $(ULPI_DIR)/ulpi_inputs.log flow/ulpi_inputs.tcl > $(ULPI_DIR)/ulpi_inputs.out 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL)' $(ULPI_DIR)/ulpi_inputs.out || tail -20 $(ULPI_DIR)/ulpi_inputs.out; exit $$status
