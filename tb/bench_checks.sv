@@ -65,7 +65,7 @@ module bench_checks;
   // --------------------------------------------------------------------------
 
   initial begin
-    wait (started);
+    while (!started) #(1.0);
     #(watchdog_ns);
     if (!finished) begin
       failures++;

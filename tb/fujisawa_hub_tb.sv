@@ -139,7 +139,7 @@ module fujisawa_hub_tb;
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.696;
-    wait (core_running);
+    while (!core_running) #(1.0);
     forever begin
       #(core_period / 2.0) clk = 1'b1;
       #(core_period / 2.0) clk = 1'b0;
@@ -753,7 +753,20 @@ module fujisawa_hub_tb;
     u_host_b.u_phy.upstream = 1'b1;
   endtask
 
+  // PHY falling edges share the time steps of the core clock edges
   task automatic start_clocks();
+    real step;
+    step = real'(longint'(core_period * 500.0)) / 1000.0;
+    u_host_a.u_phy.edge_grid_ns    = step;
+    u_host_b.u_phy.edge_grid_ns    = step;
+    u_device1.u_phy.edge_grid_ns   = step;
+    u_device2.u_phy.edge_grid_ns   = step;
+    u_device3.u_phy.edge_grid_ns   = step;
+    u_host_a.u_phy.edge_origin_ns  = $realtime;
+    u_host_b.u_phy.edge_origin_ns  = $realtime;
+    u_device1.u_phy.edge_origin_ns = $realtime;
+    u_device2.u_phy.edge_origin_ns = $realtime;
+    u_device3.u_phy.edge_origin_ns = $realtime;
     u_host_a.u_phy.running  = 1'b1;
     u_host_b.u_phy.running  = 1'b1;
     u_device1.u_phy.running = 1'b1;
@@ -775,7 +788,7 @@ module fujisawa_hub_tb;
       addresses = '{6'h0A, 6'h04};
       values    = '{8'h06, 8'h45};
     end
-    while ($realtime < limit && phy_writes(k) < first_write + addresses.size()) #(20.0);
+    while ($realtime < limit && phy_writes(k) < first_write + addresses.size()) @(posedge clk);
     u_checks.check(phy_writes(k) >= first_write + addresses.size(),
                    $sformatf("ULPI port %0d: start-up register writes missing (%0d seen)", k, phy_writes(k) - first_write));
     for (int i = 0; i < addresses.size() && first_write + i < phy_writes(k); i++) begin
@@ -846,6 +859,7 @@ module fujisawa_hub_tb;
 
     start_chip();
     start_hubs();
+    start_sof_a_at(90000.0);
 
     // Host B's view of a port it does not own has no effect on the pin
     hub(HOST_B, port_feature(1'b0, 0, FEATURE_PORT_POWER));
@@ -1032,19 +1046,38 @@ module fujisawa_hub_tb;
     u_host_b.sof_enable = 1'b1;
   endtask
 
+  // SOF grids placed for the run, first SOFs this long after now. A host's first SOF that comes
+  // just after its hub timer's first wrap makes a second boundary a microsecond after the wrap, so
+  // a port reset requested before the wrap ends at that SOF, and the grid phase decides how many
+  // microframes each later reset and handover waits.
+  task automatic start_sofs_at(input real first_a, input real first_b);
+    u_host_a.sof_first = first_a;
+    u_host_b.sof_first = first_b;
+    start_sofs();
+  endtask
+
+  task automatic start_sof_a_at(input real first_a);
+    u_host_a.sof_first  = first_a;
+    u_host_a.sof_enable = 1'b1;
+  endtask
+
   // Host A enumerates the devices on the given ports. A reset ends at the second boundary after
   // its request, so the next port's reset is requested shortly before the current one ends. It
   // then ends one boundary later, after the current device has left address 0, and the port in
   // reset sees the current device's enumeration go by without receiving any of it.
   task automatic enumerate_ports(input bit [2:0] ports);
-    int  order[$];
-    real ending;
+    int order[$];
     for (int p = 0; p < PORTS; p++) begin
       if (ports[p]) begin
-        attach_device(p);
+        if (!connected[p]) attach_device(p);
         order.push_back(p);
       end
     end
+    enumerate_order(order);
+  endtask
+
+  task automatic enumerate_order(input int order[$]);
+    real ending;
     foreach (order[i]) begin
       if (i + 1 < order.size()) begin
         if (reset_requested[order[i]] < 0.0) request_reset(HOST_A, order[i]);
@@ -1149,15 +1182,19 @@ module fujisawa_hub_tb;
   // Ports shared between the hosts
   // --------------------------------------------------------------------------
 
-  // Port 3 goes to host B before any enumeration, so that host B's real reset and enumeration of
-  // it run while host A enumerates ports 1 and 2
+  // Port 3 goes to host B before its device is enumerated. Host A enumerates ports 1 and 2 from
+  // the request on, while host B waits for the switch and then resets and enumerates port 3. The
+  // devices of ports 1 and 2 attach before the request, as host A's change bitmap shows port 3's
+  // switch from then on.
   task automatic share_ports();
     int microframes;
-    attach_device(2);
+    for (int p = PORTS - 1; p >= 0; p--) attach_device(p);
     hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
-    handover_wait(HOST_B, 2, $realtime, microframes);
     fork
-      enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+      begin
+        handover_wait(HOST_B, 2, $realtime, microframes);
+        enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+      end
       enumerate_ports(3'b011);
     join
   endtask
@@ -1192,7 +1229,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
-    start_sofs();
+    start_sofs_at(90000.0, 110000.0);
     share_ports();
 
     // All five ports at once, OUT and IN of 512 bytes
@@ -1250,7 +1287,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
-    start_sofs();
+    start_sofs_at(90000.0, 110000.0);
     share_ports();
 
     // Idle window of 30,000 core cycles, 261 us, which holds two SOFs of each host at any phase
@@ -1300,6 +1337,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
+    start_sof_a_at(90000.0);
     enumerate_ports(3'b001);
 
     // Bit-stuffing payloads of 0xFF slow both ends alike; the drift sweeps every clock phase
@@ -1529,7 +1567,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
-    start_sofs();
+    start_sofs_at(90000.0, 120000.0);
 
     // Host B's own device on port 3 takes address 3, the address host A gives port 1's device while
     // host B enumerates
@@ -1679,11 +1717,11 @@ module fujisawa_hub_tb;
     released = -1.0;
     needed   = k < 2 ? 1 : 2;
     case (k)
-      0: while ($realtime < limit && (u_host_a.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
-      1: while ($realtime < limit && (u_host_b.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
-      2: while ($realtime < limit && (u_device1.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
-      3: while ($realtime < limit && (u_device2.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
-      default: while ($realtime < limit && (u_device3.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) #(5.0);
+      0: while ($realtime < limit && (u_host_a.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) @(posedge clk);
+      1: while ($realtime < limit && (u_host_b.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) @(posedge clk);
+      2: while ($realtime < limit && (u_device1.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) @(posedge clk);
+      3: while ($realtime < limit && (u_device2.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) @(posedge clk);
+      default: while ($realtime < limit && (u_device3.u_phy.resets_seen <= resets_before || phy_writes(k) < writes_before + needed)) @(posedge clk);
     endcase
     u_checks.check($realtime < limit, $sformatf("ULPI port %0d: no reset and restart seen", k));
     if ($realtime < limit) released = $realtime;
@@ -1742,7 +1780,7 @@ module fujisawa_hub_tb;
       cut_traffic(HOST_A, 0, address_of[HOST_A][0]);
       begin
         #(5000.0);
-        while (!(u_host_a.u_phy.transmitting && u_host_a.u_phy.tx_current.size() > 16)) #(20.0);
+        while (!(u_host_a.u_phy.transmitting && u_host_a.u_phy.tx_current.size() > 16)) @(posedge ua_clk);
         hub(HOST_B, vendor_out(VENDOR_DOMAIN_RESET, 0, 0));
         wait_link_restart(0, resets_before, writes_before, 20000.0, released);
         cut_traffic_stop = 1'b1;
@@ -1830,6 +1868,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
+    start_sof_a_at(90000.0);
     enumerate_ports(3'b001);
 
     cut_traffic_stop = 1'b0;
@@ -2020,8 +2059,23 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
-    start_sofs();
-    enumerate_ports(3'b101);
+    start_sofs_at(90000.0, 92500.0);
+
+    // Port 1, port 3 and port 2 in turn, each reset requested shortly before the previous one
+    // ends. Port 2 is in reset while host A enumerates port 3 through splits and keeps port 1 busy,
+    // and it receives nothing but the chirp.
+    for (int p = PORTS - 1; p >= 0; p--) attach_device(p);
+    fork
+      enumerate_order('{0, 2, 1});
+      begin
+        while (!u_device2.in_reset) @(posedge clk);
+        for (int i = 0; i < 4; i++) begin
+          bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1800 + i, 256, 0));
+        end
+        u_checks.check(u_device2.in_reset, "port 2 still in reset after the bulk OUTs to port 1");
+      end
+    join
+    u_checks.check(u_device2.chirps > 0, "port 2 got the hub chirp in its reset");
     u_checks.check(speed[2] == SPEED_FULL, "port 3 reports a full-speed device");
 
     // High-speed and full-speed ports of host A work at once
@@ -2039,18 +2093,6 @@ module fujisawa_hub_tb;
       end
     join
     u_checks.check(u_device3.foreign_tokens == 0, "port 3 saw no high-speed traffic of other devices");
-
-    // Port 2 in reset receives nothing but the chirp while host A keeps port 1 busy
-    attach_device(1);
-    fork
-      enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
-      begin
-        for (int i = 0; i < 4; i++) begin
-          bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1800 + i, 256, 0));
-        end
-      end
-    join
-    u_checks.check(u_device2.chirps > 0, "port 2 got the hub chirp in its reset");
     bulk_out(HOST_A, 1, address_of[HOST_A][1], pattern(1900, 512, 0));
     split_in(HOST_A, 2, address_of[HOST_A][2], 2);
   endtask
@@ -2074,7 +2116,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
-    start_sofs();
+    start_sofs_at(90000.0, 110000.0);
     enumerate_ports(3'b100);
 
     // Host A starts a periodic and a non-periodic split, then releases the port
@@ -2194,7 +2236,7 @@ module fujisawa_hub_tb;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
-    start_sofs();
+    start_sofs_at(90000.0, 30000.0);
     enumerate_ports(3'b100);
     handover(HOST_A, 2, 0.0, microframes);
 
@@ -2255,6 +2297,8 @@ module fujisawa_hub_tb;
   // Each heavy procedure is called from many places, so it runs in one server process per host
   // and tier, reached through the short tasks below; tier 2 calls tier 1, never itself.
   // Callers wait on one shared counter, because every distinct wait costs a trigger at each step.
+  // Status polls run in a third server of their own, which calls no other, so that a host's
+  // other requests go on while one of its ports is in reset.
   localparam int OP_HUB            = 1;
   localparam int OP_STATUS_WAIT    = 2;
   localparam int OP_CHANGE_WAIT    = 3;
@@ -2270,40 +2314,58 @@ module fujisawa_hub_tb;
   localparam int OP_ENUMERATE_HUB  = 15;
   localparam int OP_POWER          = 16;
 
-  int          op[2][2]           = '{'{0, 0}, '{0, 0}};
-  int          server_ticket[2][2] = '{'{0, 0}, '{0, 0}};
-  int          server_turn[2][2]   = '{'{0, 0}, '{0, 0}};
-  int          op_finished        = 0;
-  int          arg_int[2][2][4];
-  bytes_t      arg_bytes[2][2];
-  logic [31:0] arg_word[2][2];
-  real         arg_real[2][2][2];
-  int          ret_int[2][2];
-  bytes_t      ret_bytes[2][2];
-  real         ret_real[2][2];
-  longint      ret_long[2][2][2];
+  localparam int STATUS_TIER      = 2;
 
-  // Servers take their callers in order of arrival, as the host models do
+  int          op[3][2]            = '{'{0, 0}, '{0, 0}, '{0, 0}};
+  int          server_ticket[3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};
+  int          server_turn[3][2]   = '{'{0, 0}, '{0, 0}, '{0, 0}};
+  int          op_finished         = 0;
+  int          arg_int[3][2][4];
+  bytes_t      arg_bytes[3][2];
+  logic [31:0] arg_word[3][2];
+  real         arg_real[3][2][2];
+  int          ret_int[3][2];
+  bytes_t      ret_bytes[3][2];
+  real         ret_real[3][2];
+  longint      ret_long[3][2][2];
+
+  // Servers take their callers in order of arrival, as the host models do. Callers wait on one
+  // counter of passed turns, because an event control cannot name an element by a variable index.
+  int turns_passed = 0;
+
+  // Servers wait on one counter of posted work, as every event control costs the scheduler a
+  // step at each evaluation
+  int op_posted = 0;
+
+  function automatic void post(input int tier, input int h, input int kind);
+    op[tier][h] = kind;
+    op_posted++;
+  endfunction
+
+  function automatic void pass_turn(input int tier, input int h);
+    server_turn[tier][h]++;
+    turns_passed++;
+  endfunction
+
   task automatic claim(input int tier, input int h);
     int mine;
     mine = server_ticket[tier][h];
     server_ticket[tier][h]++;
-    while (server_turn[tier][h] != mine) #(5.0);
+    while (server_turn[tier][h] != mine) @(turns_passed);
   endtask
 
   task automatic serve(input int tier, input int h, input int kind);
-    op[tier][h] = kind;
+    post(tier, h, kind);
     while (op[tier][h] != 0) @(op_finished);
-    server_turn[tier][h]++;
+    pass_turn(tier, h);
   endtask
 
   for (genvar g = 0; g < 2; g++) begin : g_server
     initial begin
       forever begin
-        wait (op[0][g] != 0);
+        while (op[0][g] == 0) @(op_posted);
         case (op[0][g])
           OP_HUB:         do_hub_request(g, arg_bytes[0][g], ret_int[0][g], ret_bytes[0][g]);
-          OP_STATUS_WAIT: do_wait_port_status(g, arg_int[0][g][0], arg_word[0][g], arg_real[0][g][0], ret_real[0][g]);
           OP_CHANGE_WAIT: do_wait_change(g, arg_int[0][g][0], arg_real[0][g][0], ret_real[0][g]);
           OP_BULK_OUT:    do_bulk_out(g, arg_int[0][g][0], arg_int[0][g][1], arg_bytes[0][g]);
           OP_BULK_IN:     do_bulk_in(g, arg_int[0][g][0], arg_int[0][g][1]);
@@ -2321,7 +2383,7 @@ module fujisawa_hub_tb;
 
     initial begin
       forever begin
-        wait (op[1][g] != 0);
+        while (op[1][g] == 0) @(op_posted);
         case (op[1][g])
           OP_ENUMERATE:     do_enumerate_device(g, arg_int[1][g][0], arg_int[1][g][1]);
           OP_ATTACH:        do_attach_device(arg_int[1][g][0]);
@@ -2335,39 +2397,49 @@ module fujisawa_hub_tb;
         op_finished++;
       end
     end
+
+    initial begin
+      forever begin
+        while (op[STATUS_TIER][g] == 0) @(op_posted);
+        do_wait_port_status(g, arg_int[STATUS_TIER][g][0], arg_word[STATUS_TIER][g], arg_real[STATUS_TIER][g][0],
+                            ret_real[STATUS_TIER][g]);
+        op[STATUS_TIER][g] = 0;
+        op_finished++;
+      end
+    end
   end
 
   // Tier 1
   task automatic hub_request(input int h, input bytes_t setup, output int result, output bytes_t data);
     claim(0, h);
     arg_bytes[0][h] = setup;
-    op[0][h] = OP_HUB;
+    post(0, h, OP_HUB);
     while (op[0][h] != 0) @(op_finished);
     result = ret_int[0][h];
     data   = ret_bytes[0][h];
-    server_turn[0][h]++;
+    pass_turn(0, h);
   endtask
 
   task automatic wait_port_status(input int h, input int p, input logic [31:0] after, input real timeout,
                                   output real seen_at);
-    claim(0, h);
-    arg_int[0][h][0]  = p;
-    arg_word[0][h]    = after;
-    arg_real[0][h][0] = timeout;
-    op[0][h] = OP_STATUS_WAIT;
-    while (op[0][h] != 0) @(op_finished);
-    seen_at = ret_real[0][h];
-    server_turn[0][h]++;
+    claim(STATUS_TIER, h);
+    arg_int[STATUS_TIER][h][0]  = p;
+    arg_word[STATUS_TIER][h]    = after;
+    arg_real[STATUS_TIER][h][0] = timeout;
+    post(STATUS_TIER, h, OP_STATUS_WAIT);
+    while (op[STATUS_TIER][h] != 0) @(op_finished);
+    seen_at = ret_real[STATUS_TIER][h];
+    pass_turn(STATUS_TIER, h);
   endtask
 
   task automatic wait_change(input int h, input int p, input real timeout, output real seen_at);
     claim(0, h);
     arg_int[0][h][0]  = p;
     arg_real[0][h][0] = timeout;
-    op[0][h] = OP_CHANGE_WAIT;
+    post(0, h, OP_CHANGE_WAIT);
     while (op[0][h] != 0) @(op_finished);
     seen_at = ret_real[0][h];
-    server_turn[0][h]++;
+    pass_turn(0, h);
   endtask
 
   task automatic bulk_out(input int h, input int p, input int address, input bytes_t payload);
@@ -2413,12 +2485,12 @@ module fujisawa_hub_tb;
     ret_long[0][HOST_A][0] = offered;
     ret_long[0][HOST_A][1] = delivered;
     ret_real[0][HOST_A]    = worst;
-    op[0][HOST_A] = OP_SCORE;
+    post(0, HOST_A, OP_SCORE);
     while (op[0][HOST_A] != 0) @(op_finished);
     offered   = ret_long[0][HOST_A][0];
     delivered = ret_long[0][HOST_A][1];
     worst     = ret_real[0][HOST_A];
-    server_turn[0][HOST_A]++;
+    pass_turn(0, HOST_A);
   endtask
 
   // Tier 2
@@ -2441,20 +2513,20 @@ module fujisawa_hub_tb;
     claim(1, requester);
     arg_int[1][requester][0]  = p;
     arg_real[1][requester][0] = ready_after;
-    op[1][requester] = OP_HANDOVER;
+    post(1, requester, OP_HANDOVER);
     while (op[1][requester] != 0) @(op_finished);
     microframes = ret_int[1][requester];
-    server_turn[1][requester]++;
+    pass_turn(1, requester);
   endtask
 
   task automatic handover_wait(input int taking, input int p, input real ready_after, output int microframes);
     claim(1, taking);
     arg_int[1][taking][0]  = p;
     arg_real[1][taking][0] = ready_after;
-    op[1][taking] = OP_HANDOVER_WAIT;
+    post(1, taking, OP_HANDOVER_WAIT);
     while (op[1][taking] != 0) @(op_finished);
     microframes = ret_int[1][taking];
-    server_turn[1][taking]++;
+    pass_turn(1, taking);
   endtask
 
   task automatic enumerate_hub(input int h, input int address, input int reset_microframes);

@@ -22,6 +22,8 @@ module ulpi_phy_model (
   real   phase_ns      = 0.0;
   real   ppm           = 0.0;
   real   tco_ns        = 2.0;
+  real   edge_grid_ns  = 0.0;      // core clock half period, 0 for a free falling edge
+  real   edge_origin_ns = 0.0;     // time of a core clock edge
   bit    running       = 1'b0;
   int    tx_start_wait = 1;        // cycles from TXCMD to the first NXT
   int    rx_gap        = 4;        // idle cycles before a receive starts
@@ -548,9 +550,16 @@ module ulpi_phy_model (
   // --------------------------------------------------------------------------
 
   real half;
+  real rise;
+  real fall;
   bit  turnaround_check;
   bit  first_pid_pending;
 
+  // Every time step costs a full evaluation of the chip, so a cycle has only the rising edge of
+  // its own. The falling edge moves to the nearest core clock edge, at most a quarter core period
+  // away, and carries the outputs decided at the rising edge. The link samples them at the next
+  // rising edge, as it would outputs 2.0 ns after the edge, and times logged for outputs are those
+  // of a PHY with tco_ns, the rising edge plus tco_ns.
   initial begin
     clk         = 1'b0;
     dir         = 1'b0;
@@ -562,19 +571,30 @@ module ulpi_phy_model (
     previous_rise    = 0.0;
     this_rise        = 0.0;
     falling_data     = 8'hFF;
+    turnaround_check = 1'b0;
     registers_reset();
-    wait (running);
+    while (!running) #(1.0);
     #(phase_ns);
+    rise = $realtime;
     forever begin
       half = period_ns / (1.0 + ppm * 1.0e-6) / 2.0;
+      rise += half;
 
       // Inputs are taken at the rising edge, ahead of the link's own update at that edge
-      #(half);
+      #(rise - $realtime);
       sampled_data  = data;
       sampled_stp   = stp;
       previous_rise = this_rise;
       this_rise     = $realtime;
       clk = 1'b1;
+
+      // Half a cycle after DIR rose the link must have released the bus, as the pull-ups show
+      if (turnaround_check && sampled_data !== 8'hFF) begin
+        fault($sformatf("link drives %02h after DIR rose", sampled_data));
+      end
+      if (drive && sampled_data !== drive_value) begin
+        fault($sformatf("link drives against the PHY (%02h on %02h)", sampled_data, drive_value));
+      end
 
       turnaround_check = !dir;
       edge_step();
@@ -583,23 +603,23 @@ module ulpi_phy_model (
       rx_first_done = 1'b0;
       transmitting  = state == TX_WAIT || state == TX;
 
-      #(tco_ns);
+      // Falling edge: the bus as the link left it, then this cycle's outputs
+      fall = this_rise + half;
+      if (edge_grid_ns > 0.0 && edge_grid_ns < half) begin
+        fall = edge_origin_ns + real'(longint'((fall - edge_origin_ns) / edge_grid_ns)) * edge_grid_ns;
+      end
+      #(fall - $realtime);
+      rise += half;
+      clk = 1'b0;
+      falling_data = data;
+      if (drive && data !== drive_value) begin
+        fault($sformatf("link drives against the PHY (%02h on %02h)", data, drive_value));
+      end
       dir         = next_dir;
       nxt         = next_nxt;
       drive       = next_drive;
       drive_value = next_value;
-      if (first_pid_pending) rx_first_time.push_back($realtime);
-
-      // The link releases the data pads from DIR alone, so the bus floats in the turnaround cycle
-      #(half - tco_ns);
-      clk = 1'b0;
-      falling_data = data;
-      if (turnaround_check && data !== 8'hFF) begin
-        fault($sformatf("link drives %02h after DIR rose", data));
-      end
-      if (drive && data !== drive_value) begin
-        fault($sformatf("link drives against the PHY (%02h on %02h)", data, drive_value));
-      end
+      if (first_pid_pending) rx_first_time.push_back(this_rise + tco_ns);
     end
   end
 

@@ -377,7 +377,7 @@ module usb_device_model (
     in_toggle[0]  = DATA0;
     reset_toggles();
     forever begin
-      wait (u_phy.tx_count > taken);
+      while (u_phy.tx_count <= taken) @(u_phy.tx_count);
       u_phy.get_tx(taken, packet);
       packets.push_back(packet);
       packet_time.push_back(u_phy.tx_time[taken]);
@@ -404,7 +404,7 @@ module usb_device_model (
 
   initial begin
     forever begin
-      wait (plugged && vbus);
+      while (!(plugged && vbus)) @(plugged or vbus);
       #(500.0);
       if (plugged && vbus) begin
         connected           = 1'b1;
@@ -412,7 +412,7 @@ module usb_device_model (
         address             = 0;
         configuration       = 0;
         u_phy.line_state    = 2'b01;
-        wait (!(plugged && vbus));
+        while (plugged && vbus) @(plugged or vbus);
         connected           = 1'b0;
         if (u_phy.mode_high_speed() && !u_phy.mode_chirp()) u_phy.disconnect_event = 1'b1;
         u_phy.line_state    = 2'b00;
@@ -445,7 +445,7 @@ module usb_device_model (
 
   initial begin
     forever begin
-      wait (u_phy.bus_reset_now);
+      while (!u_phy.bus_reset_now) @(u_phy.bus_reset_now);
       if (connected) begin
         resets++;
         in_reset        = 1'b1;
@@ -462,13 +462,11 @@ module usb_device_model (
           repeat (48) @(posedge ulpi_clk);
           u_phy.line_state = 2'b00;
           previous = chirps;
-          fork
-            wait (chirps > previous || !u_phy.bus_reset_now);
-          join
+          while (chirps <= previous && u_phy.bus_reset_now) @(posedge ulpi_clk);
           high_speed_seen = chirps > previous;
         end
       end
-      wait (!u_phy.bus_reset_now);
+      while (u_phy.bus_reset_now) @(u_phy.bus_reset_now);
       if (in_reset) begin
         in_reset = 1'b0;
         speed    = high_speed_seen ? SPEED_HIGH : SPEED_FULL;

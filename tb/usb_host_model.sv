@@ -66,14 +66,17 @@ module usb_host_model (
   // --------------------------------------------------------------------------
 
   // A transaction starts only when its longest duration, budget in ns, ends before the next SOF, as
-  // a host's end-of-microframe rule asks
+  // a host's end-of-microframe rule asks. Waits are counted in PHY clock cycles, which add no time
+  // steps of their own.
   task automatic take_bus(input real budget = 12000.0);
-    while (bus_busy || sof_due || (sof_enable && $realtime < next_sof_time && $realtime + budget > next_sof_time - 1000.0)) #(20.0);
+    while (bus_busy || sof_due || (sof_enable && $realtime < next_sof_time && $realtime + budget > next_sof_time - 1000.0)) begin
+      @(posedge ulpi_clk);
+    end
     bus_busy = 1'b1;
   endtask
 
   task automatic take_bus_for_sof();
-    while (bus_busy) #(5.0);
+    while (bus_busy) @(posedge ulpi_clk);
     bus_busy = 1'b1;
   endtask
 
@@ -97,10 +100,10 @@ module usb_host_model (
     aborted  = 1'b0;
     packet   = {};
     expecting = 1'b1;
-    while ($realtime < limit && u_phy.tx_count <= taken && !u_phy.transmitting) #(10.0);
+    while ($realtime < limit && u_phy.tx_count <= taken && !u_phy.transmitting) @(posedge ulpi_clk);
     if (u_phy.transmitting) begin
       limit = $realtime + 40000.0;
-      while ($realtime < limit && u_phy.tx_count <= taken) #(10.0);
+      while ($realtime < limit && u_phy.tx_count <= taken) @(posedge ulpi_clk);
     end
     if (u_phy.tx_count > taken) begin
       // A packet that started in time is waited for to its end
@@ -308,7 +311,7 @@ module usb_host_model (
         result = RESULT_ERROR;
       end
     end else begin
-      while ($realtime < status_at) #(10.0);
+      while ($realtime < status_at) @(posedge ulpi_clk);
       forever begin
         do_in_transaction(address, 0, 1'b1, answer, got);
         attempt++;
@@ -477,12 +480,12 @@ module usb_host_model (
     int mine;
     mine = server_ticket;
     server_ticket++;
-    while (server_turn != mine) #(5.0);
+    while (server_turn != mine) @(posedge ulpi_clk);
   endtask
 
   initial begin
     forever begin
-      wait (command != 0);
+      while (command == 0) @(command);
       case (command)
         DO_CONTROL:       do_control(arg_address, arg_setup, arg_data, out_result, out_data);
         DO_OUT:           do_out_transaction(arg_pid, arg_address, arg_endpoint, arg_data_pid, arg_data, out_pid, out_got);
@@ -595,7 +598,7 @@ module usb_host_model (
   // SOFs keep a fixed 125 us grid, as USB asks. A grid that slips by the SOF's own length each
   // microframe runs slower than the hub's timer, which then wraps just before every SOF.
   initial begin
-    wait (sof_enable);
+    while (!sof_enable) @(posedge ulpi_clk);
     next_sof_time = $realtime + sof_first;
     forever begin
       #(next_sof_time - 3000.0 - $realtime);
