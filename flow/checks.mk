@@ -22,11 +22,11 @@ CLOCK_DIR   := $(CHECKS)/clock
 AREA_DIR    := $(CHECKS)/area
 ULPI_DIR    := $(CHECKS)/ulpi
 
-.PHONY: own-checks scan-shift four-state clock-report area-report ulpi-inputs
+.PHONY: own-checks scan-shift four-state clock-report area-report ulpi-inputs idle-power
 
 # Every check runs even when an earlier one fails, and the target fails if any did
 own-checks:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k scan-shift four-state clock-report area-report ulpi-inputs
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k scan-shift four-state clock-report area-report ulpi-inputs idle-power
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -130,3 +130,17 @@ ulpi-inputs: $(CHECK_DB) $(CHECK_SPEF) $(CHECK_SDC) flow/ulpi_inputs.tcl
 	  CHECK_REPORT=$(abspath $(ULPI_DIR))/ulpi_inputs.rpt \
 	  $(OPENROAD) -log $(ULPI_DIR)/ulpi_inputs.log flow/ulpi_inputs.tcl > $(ULPI_DIR)/ulpi_inputs.out 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL)' $(ULPI_DIR)/ulpi_inputs.out || tail -20 $(ULPI_DIR)/ulpi_inputs.out; exit $$status
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# The idle run's power over its idle window, against the workload's power of the complete
+# sign-off run. The complete run must have been made first.
+FULL_REPORT ?= $(BUILD)/signoff/full/report.json
+IDLE_OUT    ?= $(BUILD)/signoff/idle_power
+
+idle-power: $(FULL_REPORT) flow/power_ratio.py signoff/fujisawa_hub_idle.toml
+	signoff run signoff/fujisawa_hub_idle.toml -j $(THREADS) --only power --out $(IDLE_OUT) > $(CHECKS)/idle_power.log 2>&1; \
+	  tail -3 $(CHECKS)/idle_power.log
+	python3 flow/power_ratio.py $(FULL_REPORT) $(IDLE_OUT)/report.json

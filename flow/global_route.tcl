@@ -55,13 +55,11 @@ timing_summary [stage_report grt timing_before.rpt]
 # ----------------------------------------------------------------------------
 
 # Repair after the tree leaves a few nets beyond Liberty's limits on routed wires. repair_design
-# runs on the first global routes, since a net that hold repair has changed has none until the
-# incremental route (RSZ-0074).
+# runs on the first global routes, ahead of hold repair, since a net that hold repair has changed
+# has no route until the next one (RSZ-0074).
 repair_design -verbose
-
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [stage_report grt congestion_design.rpt]
+global_route -congestion_iterations 50 -congestion_report_file [stage_report grt congestion_design.rpt]
 
 estimate_parasitics -global_routing
 
@@ -71,10 +69,12 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 set_case_analysis 0 [get_ports scan_en]
-
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [stage_report grt congestion_repair.rpt]
+
+# The hold buffers gather at the SRAM pin edges, where an incremental route ended with
+# overflow (GRT-0116). A full route of the repaired placement takes under a minute and
+# spreads them with all its congestion iterations.
+global_route -congestion_iterations 50 -congestion_report_file [stage_report grt congestion_repair.rpt] -verbose
 
 estimate_parasitics -global_routing
 timing_summary [stage_report grt timing_repaired.rpt]
