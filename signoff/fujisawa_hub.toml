@@ -12,6 +12,11 @@ synth = "build/synth/fujisawa_hub.v"
 odb   = "build/final/fujisawa_hub.odb"
 gds   = "build/final/fujisawa_hub.gds"
 
+# The extra rules of the kit's DRC deck run flat on one thread for over two hours on this die,
+# and a release run of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 # ----------------------------------------------------------------------------
 # Pad views at each locked corner
 # ----------------------------------------------------------------------------
@@ -123,3 +128,17 @@ from   = ["u_core.u_port_*.u_rx_fifo.storage*_reg",
           "u_core.u_port_*.request_wdata*_reg",
           "u_core.u_port_*.link_rdata*_reg"]
 reason = "FIFO words and register access fields, written before the Gray pointer or level that announces them and held until it has been synchronized"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, lockup latches and the scan out buffers are stitched after placement, and in test mode the low data nibble of port d2 carries the chain ends"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup*"]
+reason = "lockup latches between scan domains, each transparent while the clock that the chain leaves is low"
