@@ -516,10 +516,29 @@ module fujisawa_hub_tb;
 
   // Status read that first showed the end of each port's last reset
   real reset_finished[PORTS]      = '{-1.0, -1.0, -1.0};
+  real reset_asked[PORTS]         = '{-1.0, -1.0, -1.0};
+
+  // Release of rst_n, from which a silent host's timer counts its microframes
+  real core_release_time = 0.0;
+
+  // No SOF of host h since the last release of rst_n
+  function automatic bit host_silent(input int h);
+    if (h == HOST_A) return u_host_a.sof_times.size() == 0 || u_host_a.sof_times[$] < core_release_time;
+    else             return u_host_b.sof_times.size() == 0 || u_host_b.sof_times[$] < core_release_time;
+  endfunction
+
+  // First wrap of a silent host's timer after a time
+  function automatic real silent_tick_after(input real after_time);
+    real tick;
+    tick = core_release_time + cycles(MICROFRAME_CYCLES);
+    while (tick <= after_time) tick += cycles(MICROFRAME_CYCLES);
+    return tick;
+  endfunction
 
   task automatic request_reset(input int h, input int p);
     resets_at_request[p]   = device_resets(p);
     emulated_at_request[p] = emulating[p];
+    reset_asked[p]         = $realtime;
     hub(h, port_feature(1'b1, p, FEATURE_PORT_RESET));
     reset_requested[p] = $realtime;
   endtask
@@ -528,6 +547,8 @@ module fujisawa_hub_tb;
     real started;
     real finished;
     real length_ns;
+    real ending;
+    real polled_from;
     int  resets_before;
     bit  emulated;
     if (reset_requested[p] < 0.0) request_reset(h, p);
@@ -535,6 +556,7 @@ module fujisawa_hub_tb;
     emulated           = emulated_at_request[p];
     started            = reset_requested[p];
     reset_requested[p] = -1.0;
+    polled_from        = $realtime;
     wait_port_status(h, p, status_after_reset(h, p), 12.0e6, finished);
     if (finished < 0) return;
     reset_finished[p] = finished;
@@ -545,6 +567,18 @@ module fujisawa_hub_tb;
     u_checks.check(finished - started > length_ns - 126000.0 && finished - started < length_ns + 130000.0,
                    $sformatf("%s: port %0d reset took %0.0f ns for %0d microframes", host_name(h), p + 1,
                              finished - started, reset_length[h]));
+
+    // A silent host's reset ends at a wrap of its timer, one more than its length after the request.
+    // The check is left out when a wrap falls inside the request's own transfer, and when the
+    // polls started after the end.
+    ending = silent_tick_after(started) + reset_length[h] * cycles(MICROFRAME_CYCLES);
+    if (host_silent(h) && silent_tick_after(reset_asked[p]) > started && polled_from < ending) begin
+      u_checks.note($sformatf("port %0d reset of silent %s seen over at %0.0f ns, timer wrap at %0.0f ns", p + 1,
+                              host_name(h), finished, ending));
+      u_checks.check(finished > ending && finished < ending + 10000.0,
+                     $sformatf("%s: port %0d reset seen over at %0.0f ns, its timer ends it at %0.0f ns",
+                               host_name(h), p + 1, finished, ending));
+    end
     if (emulated) begin
       u_checks.check_value(device_resets(p), resets_before,
                            $sformatf("port %0d: an emulated reset reached the device", p + 1));
@@ -574,6 +608,9 @@ module fujisawa_hub_tb;
     else split_control(h, p, address, setup, result, data);
   endtask
 
+  // Ports whose enumeration also reads string 2 in language 0x0409, which the cache keeps
+  bit string_read[PORTS] = '{1'b0, 1'b0, 1'b0};
+
   task automatic do_enumerate_device(input int h, input int p, input int address);
     int     result;
     bytes_t data;
@@ -599,6 +636,12 @@ module fujisawa_hub_tb;
     u_checks.check_value(result, RESULT_OK, $sformatf("%s: configuration descriptor on port %0d", host_name(h), p + 1));
     u_checks.check_bytes(data, device_configuration_descriptor(p),
                          $sformatf("%s: configuration descriptor on port %0d", host_name(h), p + 1));
+
+    if (string_read[p]) begin
+      device_control(h, p, address, setup_bytes(8'h80, REQ_GET_DESCRIPTOR, 16'h0302, 16'h0409, 255), result, data);
+      u_checks.check_value(result, RESULT_OK, $sformatf("%s: string 2 on port %0d", host_name(h), p + 1));
+      u_checks.check_bytes(data, device_string(p, 2), $sformatf("%s: string 2 on port %0d", host_name(h), p + 1));
+    end
 
     // Answered requests never reach a device that is already enumerated
     if (cached) begin
@@ -727,6 +770,9 @@ module fujisawa_hub_tb;
     u_host_b.name       = "host B";
     u_host_b.host       = HOST_B;
     u_host_b.u_phy.name = "ulpi_ub";
+    // A host's first SOF whose frame equals the hub timer's free-running frame keeps the timer's
+    // microframe index until the host's next frame, so host A starts away from frame 0
+    u_host_a.frame      = 200;
     u_host_b.frame      = 1000;
     u_host_b.sof_first  = 92500.0;
     u_device1.name       = "device 1";
@@ -821,6 +867,7 @@ module fujisawa_hub_tb;
     start_clocks();
     #(400.0);
     rst_n = 1'b1;
+    core_release_time = $realtime;
     fork
       check_startup(0, 0, 3000.0);
       check_startup(1, 0, 3000.0);
@@ -1073,19 +1120,19 @@ module fujisawa_hub_tb;
         order.push_back(p);
       end
     end
-    enumerate_order(order);
+    enumerate_order(HOST_A, order);
   endtask
 
-  task automatic enumerate_order(input int order[$]);
+  task automatic enumerate_order(input int h, input int order[$]);
     real ending;
     foreach (order[i]) begin
       if (i + 1 < order.size()) begin
-        if (reset_requested[order[i]] < 0.0) request_reset(HOST_A, order[i]);
-        ending = boundary_after(HOST_A, reset_requested[order[i]], reset_release_time) + cycles(MICROFRAME_CYCLES);
+        if (reset_requested[order[i]] < 0.0) request_reset(h, order[i]);
+        ending = boundary_after(h, reset_requested[order[i]], reset_release_time) + cycles(MICROFRAME_CYCLES);
         if (ending - 15000.0 > $realtime) #(ending - 15000.0 - $realtime);
-        request_reset(HOST_A, order[i + 1]);
+        request_reset(h, order[i + 1]);
       end
-      enumerate_device(HOST_A, order[i], address_of[HOST_A][order[i]]);
+      enumerate_device(h, order[i], address_of[h][order[i]]);
     end
   endtask
 
@@ -1186,16 +1233,57 @@ module fujisawa_hub_tb;
   // the request on, while host B waits for the switch and then resets and enumerates port 3. The
   // devices of ports 1 and 2 attach before the request, as host A's change bitmap shows port 3's
   // switch from then on.
-  task automatic share_ports();
-    int microframes;
+  task automatic share_ports(input bit [2:0] to_b);
+    int  microframes;
+    int  order_b[$];
+    real asked;
     for (int p = PORTS - 1; p >= 0; p--) attach_device(p);
+    asked = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      if (to_b[p]) begin
+        hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, p + 1));
+        order_b.push_back(p);
+      end
+    end
+    fork
+      begin
+        foreach (order_b[i]) handover_wait(HOST_B, order_b[i], asked, microframes);
+        enumerate_order(HOST_B, order_b);
+      end
+      enumerate_ports(~to_b);
+    join
+  endtask
+
+  // Port 3 goes to host B before its enumeration, as in share_ports. Host A enumerates port 2 and
+  // then hands it over too, so that host B enumerates port 2 from its cache entry behind an
+  // emulated reset, while host A goes on to port 1.
+  real port2_asked = -1.0;
+
+  task automatic share_ports_cached();
+    int  microframes;
+    real asked;
+    real ending;
+    for (int p = PORTS - 1; p >= 0; p--) attach_device(p);
+    asked = $realtime;
     hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
     fork
       begin
-        handover_wait(HOST_B, 2, $realtime, microframes);
+        handover_wait(HOST_B, 2, asked, microframes);
         enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
+        while (port2_asked < 0.0) @(port2_asked);
+        handover_wait(HOST_B, 1, port2_asked, microframes);
+        enumerate_device(HOST_B, 1, address_of[HOST_B][1]);
       end
-      enumerate_ports(3'b011);
+      begin
+        request_reset(HOST_A, 1);
+        ending = boundary_after(HOST_A, reset_requested[1], reset_release_time) + cycles(MICROFRAME_CYCLES);
+        if (ending - 15000.0 > $realtime) #(ending - 15000.0 - $realtime);
+        request_reset(HOST_A, 0);
+        enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
+        hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 2));
+        port2_asked = $realtime;
+        enumerate_device(HOST_A, 0, address_of[HOST_A][0]);
+      end
     join
   endtask
 
@@ -1230,7 +1318,7 @@ module fujisawa_hub_tb;
     reset_release_time = $realtime;
     start_hubs();
     start_sofs_at(90000.0, 110000.0);
-    share_ports();
+    share_ports(3'b100);
 
     // All five ports at once, OUT and IN of 512 bytes
     u_host_a.guard_time = 60.0;
@@ -1288,7 +1376,7 @@ module fujisawa_hub_tb;
     reset_release_time = $realtime;
     start_hubs();
     start_sofs_at(90000.0, 110000.0);
-    share_ports();
+    share_ports_cached();
 
     // Idle window of 30,000 core cycles, 261 us, which holds two SOFs of each host at any phase
     #(1000.0);
@@ -1315,6 +1403,7 @@ module fujisawa_hub_tb;
 
     // The devices still answer after the idle window
     bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(7, 64, 0));
+    bulk_in(HOST_B, 1, address_of[HOST_B][1]);
     bulk_in(HOST_B, 2, address_of[HOST_B][2]);
   endtask
 
@@ -1550,9 +1639,9 @@ module fujisawa_hub_tb;
     int requests_before;
     requests_before = device_requests(p);
     enumerate_device(h, p, address);
-    u_checks.check_value(device_requests(p), requests_before + 4,
+    u_checks.check_value(device_requests(p), requests_before + (string_read[p] ? 5 : 4),
                          $sformatf("port %0d: enumeration after a real reset must reach the device", p + 1));
-    if (device_requests(p) == requests_before + 4) begin
+    if (device_requests(p) == requests_before + (string_read[p] ? 5 : 4)) begin
       u_checks.check_bytes(device_request(p, requests_before), get_descriptor(1, 64),
                            $sformatf("port %0d: first request after the real reset", p + 1));
     end
@@ -1573,6 +1662,7 @@ module fujisawa_hub_tb;
     // host B enumerates
     address_of[HOST_A][0] = 3;
     address_of[HOST_B][2] = 3;
+    string_read[0]        = 1'b1;
     enumerate_ports(3'b100);
     handover(HOST_A, 2, 0.0, microframes);
     fork
@@ -1655,23 +1745,71 @@ module fujisawa_hub_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_handover_silent();
-    int microframes;
+    int     microframes;
+    real    asked;
+    real    ending;
+    int     result;
+    bytes_t data;
+    bytes_t answer;
+    bit     got;
+    bit     aborted;
 
+    // Ports 2 and 3 hold full-speed devices, which host B reaches through its own splits
+    u_device2.capability = SPEED_FULL;
+    u_device2.in_length  = 64;
+    u_device3.capability = SPEED_FULL;
+    u_device3.in_length  = 64;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
     u_host_a.sof_enable = 1'b1;
 
-    // Port 3 goes to host B before host A enumerates it, so host B's reset of it is real
+    // Ports 2 and 3 go to host B before host A enumerates them, so host B's resets are real. Host
+    // B's finished splits hold nothing, so the handovers back come at its first boundary.
     attach_device(2);
-    handover(HOST_A, 2, 0.0, microframes);
+    attach_device(1);
+    asked = $realtime;
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 2));
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
+    handover_wait(HOST_B, 1, asked, microframes);
+    handover_wait(HOST_B, 2, asked, microframes);
+    hub(HOST_A, vendor_in(VENDOR_GET_OWNER, 0, 0));
+
+    // Host B enumerates port 3. Port 2's reset is requested shortly before port 3's ends, and its
+    // device then answers two descriptor requests on address 0.
+    request_reset(HOST_B, 2);
+    ending = boundary_after(HOST_B, reset_requested[2], reset_release_time) + cycles(MICROFRAME_CYCLES);
+    if (ending - 15000.0 > $realtime) #(ending - 15000.0 - $realtime);
+    request_reset(HOST_B, 1);
     enumerate_device(HOST_B, 2, address_of[HOST_B][2]);
-    bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(21, 64, 0));
+    split_bulk_out(HOST_B, 2, address_of[HOST_B][2], pattern(23, 64, 0));
+    split_in(HOST_B, 2, address_of[HOST_B][2], 2);
+    reset_port(HOST_B, 1);
+    for (int kind = 1; kind <= 2; kind++) begin
+      device_control(HOST_B, 1, 0, get_descriptor(kind, 255), result, data);
+      u_checks.check_value(result, RESULT_OK, $sformatf("host B: descriptor %0d of port 2's device", kind));
+      u_checks.check_bytes(data, kind == 1 ? device_descriptor(1) : device_configuration_descriptor(1),
+                           $sformatf("host B: descriptor %0d of port 2's device at address 0", kind));
+    end
+
+    // Host A's complete split to port 3, now host B's, followed by a zero-length DATA0 in place of
+    // a token. Only a token after the split gets the hub's ERR, so nothing answers here.
+    u_host_a.take_bus();
+    u_host_a.send(split_token(1'b1, hub_address[HOST_A], 3, 1'b0, 1'b0, 2));
+    u_host_a.send(data_packet(DATA0, nothing()));
+    u_host_a.receive(2000.0, got, answer, aborted);
+    u_host_a.release_bus();
+    u_checks.check(!got, $sformatf("a complete split followed by a data packet answered %s", show(answer)));
 
     // Host B stops its SOFs, only its timer marks the boundaries
     u_host_b.sof_enable = 1'b0;
     #(20000.0);
-    handover(HOST_A, 2, 0.0, microframes);
+    asked = $realtime;
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 2));
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
+    handover_wait(HOST_A, 1, asked, microframes);
+    handover_wait(HOST_A, 2, asked, microframes);
+    hub(HOST_A, vendor_in(VENDOR_GET_OWNER, 0, 0));
     u_checks.figure("handover_microframes", handover_worst);
   endtask
 
@@ -1748,6 +1886,80 @@ module fujisawa_hub_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // STP through a domain reset
+  // --------------------------------------------------------------------------
+
+  // Core edges are logged only while a domain reset is watched
+  bit  core_edge_watch = 1'b0;
+  real last_core_rise  = -1.0;
+
+  initial begin
+    forever begin
+      while (!core_edge_watch) @(core_edge_watch);
+      @(posedge clk);
+      last_core_rise = $realtime;
+    end
+  end
+
+  function automatic logic stp_level(input int k);
+    case (k)
+      0:       return ua_stp;
+      1:       return ub_stp;
+      2:       return d1_stp;
+      3:       return d2_stp;
+      default: return d3_stp;
+    endcase
+  endfunction
+
+  task automatic stp_rise(input int k);
+    case (k)
+      0:       @(posedge ua_stp);
+      1:       @(posedge ub_stp);
+      2:       @(posedge d1_stp);
+      3:       @(posedge d2_stp);
+      default: @(posedge d3_stp);
+    endcase
+  endtask
+
+  task automatic ulpi_edge(input int k);
+    case (k)
+      0:       @(posedge ua_clk);
+      1:       @(posedge ub_clk);
+      2:       @(posedge d1_clk);
+      3:       @(posedge d2_clk);
+      default: @(posedge d3_clk);
+    endcase
+  endtask
+
+  // The reset sets STP at once, at the core edge that starts the 16-cycle hold, and STP falls at
+  // the fourth ULPI edge after the hold ends, two for the release synchronizer and two of STP
+  // held after the release. A packet's end raises STP at a ULPI edge for one cycle only.
+  task automatic watch_reset_stp(input int k);
+    real rise;
+    bit  at_core_edge;
+    int  edges;
+    core_edge_watch = 1'b1;
+    forever begin
+      stp_rise(k);
+      rise         = $realtime;
+      at_core_edge = last_core_rise == rise;
+      repeat (3) ulpi_edge(k);
+      if (stp_level(k)) break;
+    end
+    core_edge_watch = 1'b0;
+    #(rise + cycles(16) - $realtime);
+    edges = 0;
+    while (stp_level(k) && edges < 20) begin
+      ulpi_edge(k);
+      edges++;
+      #(0.001);
+    end
+    u_checks.check(at_core_edge, $sformatf("ULPI port %0d: STP of the domain reset rose at %0.3f ns, off the core edge at %0.3f ns",
+                                           k, rise, last_core_rise));
+    u_checks.check_value(edges, 4, $sformatf("ULPI port %0d: ULPI edges from the end of the hold to STP low", k));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: each ULPI domain reset alone
   // --------------------------------------------------------------------------
 
@@ -1781,7 +1993,10 @@ module fujisawa_hub_tb;
       begin
         #(5000.0);
         while (!(u_host_a.u_phy.transmitting && u_host_a.u_phy.tx_current.size() > 16)) @(posedge ua_clk);
-        hub(HOST_B, vendor_out(VENDOR_DOMAIN_RESET, 0, 0));
+        fork
+          hub(HOST_B, vendor_out(VENDOR_DOMAIN_RESET, 0, 0));
+          watch_reset_stp(0);
+        join
         wait_link_restart(0, resets_before, writes_before, 20000.0, released);
         cut_traffic_stop = 1'b1;
       end
@@ -1809,7 +2024,10 @@ module fujisawa_hub_tb;
       end
       begin
         #(4000.0);
-        hub(HOST_A, vendor_out(VENDOR_DOMAIN_RESET, 0, 1));
+        fork
+          hub(HOST_A, vendor_out(VENDOR_DOMAIN_RESET, 0, 1));
+          watch_reset_stp(1);
+        join
       end
     join
     wait_link_restart(1, resets_before, writes_before, 20000.0, released);
@@ -1828,7 +2046,10 @@ module fujisawa_hub_tb;
       cut_traffic(HOST_A, 0, address_of[HOST_A][0]);
       begin
         #(12000.0);
-        hub(HOST_A, vendor_out(VENDOR_DOMAIN_RESET, 0, 3));
+        fork
+          hub(HOST_A, vendor_out(VENDOR_DOMAIN_RESET, 0, 3));
+          watch_reset_stp(3);
+        join
         wait_link_restart(3, resets_before, writes_before, 20000.0, released);
         // A packet from the PHY in the first cycle after the restart must not reach a host
         u_device2.u_phy.rx_gap = 0;
@@ -1878,12 +2099,17 @@ module fujisawa_hub_tb;
       begin
         #(14000.0);
         for (int k = 0; k < 5; k++) writes_before[k] = phy_writes(k);
+
+        // Host A stays silent after the reset, so that its port reset ends at a wrap of a timer
+        // that the reset must have restarted
+        u_host_a.sof_enable = 1'b0;
         rst_n = 1'b0;
         #(300.0);
         u_checks.check_value(port_power, 3'b000, "port power during the chip reset");
         u_checks.check(ua_stp && ub_stp && d1_stp && d2_stp && d3_stp, "every link holds STP high in reset");
         rst_n = 1'b1;
         reset_release_time = $realtime;
+        core_release_time  = $realtime;
         cut_traffic_stop = 1'b1;
       end
     join
@@ -1916,6 +2142,7 @@ module fujisawa_hub_tb;
     bytes_t       answer;
     bytes_t       expected;
     bit           got;
+    bit           aborted;
     int           bad_before;
     int           count_before;
     int           tokens_before;
@@ -1936,9 +2163,9 @@ module fujisawa_hub_tb;
     tokens_before = u_device1.own_tokens;
     u_host_a.take_bus();
     u_host_a.send(bad);
-    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.receive(2000.0, got, answer, aborted);
     u_host_a.release_bus();
-    u_checks.check(u_host_a.u_phy.tx_count == u_host_a.taken, "a token with a bad CRC5 is not answered");
+    u_checks.check(!got, $sformatf("a token with a bad CRC5 answered %s", show(answer)));
     u_checks.check_value(u_device1.own_tokens, tokens_before, "device 1 took a token with a bad CRC5");
     expected = rewrite_token(1, bad, 1'b0);
     u_checks.check(!token_crc_good(expected), "the model keeps the CRC5 bad");
@@ -1956,9 +2183,9 @@ module fujisawa_hub_tb;
     bad = data_packet(host_out_toggle[HOST_A][address_of[HOST_A][0]][1], pattern(5, 64, 0));
     bad[10] = bad[10] ^ 8'h01;
     u_host_a.send(bad);
-    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.receive(2000.0, got, answer, aborted);
     u_host_a.release_bus();
-    u_checks.check(u_host_a.u_phy.tx_count == u_host_a.taken, "data with a bad CRC16 is not acknowledged");
+    u_checks.check(!got, $sformatf("data with a bad CRC16 answered %s", show(answer)));
     u_checks.check_value(device_bulk_out_count(0), count_before, "device 1 took data with a bad CRC16");
 
     // Bad PID check nibble: never delivered as a good packet
@@ -1968,7 +2195,7 @@ module fujisawa_hub_tb;
     bad = token(OUT, address_of[HOST_A][0], 1);
     bad[0] = 8'hE0;
     u_host_a.send(bad);
-    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.receive(2000.0, got, answer, aborted);
     u_host_a.release_bus();
     u_checks.check_value(u_device1.own_tokens, tokens_before, "device 1 took a token with a bad PID");
 
@@ -1978,7 +2205,7 @@ module fujisawa_hub_tb;
     u_host_a.take_bus();
     u_host_a.send(token(OUT, address_of[HOST_A][0], 1));
     u_host_a.u_phy.send_wait(data_packet(host_out_toggle[HOST_A][address_of[HOST_A][0]][1], pattern(6, 200, 0)), 100);
-    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.receive(2000.0, got, answer, aborted);
     u_host_a.release_bus();
     u_checks.check_value(device_bulk_out_count(0), count_before, "device 1 took data that had an RxError");
     u_checks.check(u_device1.aborted_packets + u_device1.bad_packets > bad_before,
@@ -1990,9 +2217,9 @@ module fujisawa_hub_tb;
     bad = data_packet(DATA0, get_descriptor(1, 18));
     bad[4] = bad[4] ^ 8'h10;
     u_host_a.send(bad);
-    u_host_a.receive(2000.0, got, answer, got);
+    u_host_a.receive(2000.0, got, answer, aborted);
     u_host_a.release_bus();
-    u_checks.check(u_host_a.u_phy.tx_count == u_host_a.taken, "a SETUP with a bad CRC16 is not answered by the hub");
+    u_checks.check(!got, $sformatf("a SETUP with a bad CRC16 answered %s by the hub", show(answer)));
     hub(HOST_A, get_descriptor(1, 18));
 
     // Device data with a bad CRC16 reaches the host corrupted, never repaired
@@ -2046,6 +2273,73 @@ module fujisawa_hub_tb;
     host_in_toggle[h][address][endpoint] = host_in_toggle[h][address][endpoint] == DATA0 ? DATA1 : DATA0;
   endtask
 
+  // Complete splits of host h to port p until the translator stops answering NYET
+  task automatic complete_split(input int h, input int p, input int endpoint_type, input byte unsigned token_pid,
+                                input int address, input int endpoint, output bytes_t answer, output bit got);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      #(3000.0);
+      host_split(h, 1'b1, p, endpoint_type, token_pid, address, endpoint, 1'b0, nothing(), answer, got);
+      if (!(got && answer.size() == 1 && answer[0] == NYET)) return;
+    end
+  endtask
+
+  // A bulk IN and a bulk OUT held at once in port p's translator, in both of its non-periodic
+  // slots, then completed in turn, each with its own data
+  task automatic split_overlap(input int h, input int p, input int address);
+    bytes_t answer;
+    bit     got;
+    bytes_t payload;
+    int     serial;
+    int     previous;
+    serial   = device_bulk_in_sent(p);
+    previous = device_bulk_out_count(p);
+    payload  = pattern(2500 + 10 * h + p, 48, 1);
+    host_split(h, 1'b0, p, 2, IN, address, 2, 1'b0, nothing(), answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == ACK,
+                   $sformatf("%s: first of two start splits to port %0d answered %s", host_name(h), p + 1, show(answer)));
+    host_split(h, 1'b0, p, 2, OUT, address, 1, 1'b1, data_packet(host_out_toggle[h][address][1], payload), answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == ACK,
+                   $sformatf("%s: second of two start splits to port %0d answered %s", host_name(h), p + 1, show(answer)));
+
+    complete_split(h, p, 2, IN, address, 2, answer, got);
+    u_checks.check(got && packet_good(answer) && answer.size() > 0 && answer[0] == host_in_toggle[h][address][2],
+                   $sformatf("%s: held bulk IN from port %0d completed with %s", host_name(h), p + 1, show(answer)));
+    if (got && packet_good(answer)) begin
+      u_checks.check_bytes(payload_of(answer), device_bulk_in_payload(p, serial),
+                           $sformatf("%s: held bulk IN payload from port %0d", host_name(h), p + 1));
+      host_in_toggle[h][address][2] = host_in_toggle[h][address][2] == DATA0 ? DATA1 : DATA0;
+    end
+
+    complete_split(h, p, 2, OUT, address, 1, answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == ACK,
+                   $sformatf("%s: held bulk OUT to port %0d completed with %s", host_name(h), p + 1, show(answer)));
+    u_checks.check_value(device_bulk_out_count(p), previous + 1, $sformatf("port %0d: held bulk OUT taken", p + 1));
+    if (device_bulk_out_count(p) == previous + 1) begin
+      host_out_toggle[h][address][1] = host_out_toggle[h][address][1] == DATA0 ? DATA1 : DATA0;
+      u_checks.check_bytes(device_bulk_out(p, previous), payload, $sformatf("port %0d: held bulk OUT payload", p + 1));
+    end
+
+    // Interrupt INs to endpoint 3 and to endpoint 4, which the device lacks, held at once in both
+    // periodic slots. The first completes with the device's data, the second with its STALL.
+    serial = device_interrupt_sent(p);
+    for (int e = 3; e <= 4; e++) begin
+      host_split(h, 1'b0, p, 3, IN, address, e, 1'b0, nothing(), answer, got);
+      u_checks.check(!got, $sformatf("%s: periodic start split to port %0d endpoint %0d answered", host_name(h), p + 1, e));
+    end
+    complete_split(h, p, 3, IN, address, 3, answer, got);
+    u_checks.check(got && packet_good(answer) && answer.size() > 0 && answer[0] == host_in_toggle[h][address][3],
+                   $sformatf("%s: held interrupt IN from port %0d completed with %s", host_name(h), p + 1, show(answer)));
+    if (got && packet_good(answer)) begin
+      u_checks.check_bytes(payload_of(answer), device_interrupt_payload(p, serial),
+                           $sformatf("%s: held interrupt IN payload from port %0d", host_name(h), p + 1));
+      host_in_toggle[h][address][3] = host_in_toggle[h][address][3] == DATA0 ? DATA1 : DATA0;
+    end
+    complete_split(h, p, 3, IN, address, 4, answer, got);
+    u_checks.check(got && answer.size() == 1 && answer[0] == STALL,
+                   $sformatf("%s: held interrupt IN to port %0d endpoint 4 completed with %s, not STALL", host_name(h),
+                             p + 1, show(answer)));
+  endtask
+
   // --------------------------------------------------------------------------
   // Run: translator traffic
   // --------------------------------------------------------------------------
@@ -2066,7 +2360,7 @@ module fujisawa_hub_tb;
     // and it receives nothing but the chirp.
     for (int p = PORTS - 1; p >= 0; p--) attach_device(p);
     fork
-      enumerate_order('{0, 2, 1});
+      enumerate_order(HOST_A, '{0, 2, 1});
       begin
         while (!u_device2.in_reset) @(posedge clk);
         for (int i = 0; i < 4; i++) begin
@@ -2111,6 +2405,10 @@ module fujisawa_hub_tb;
     int     serial;
     real    ready;
 
+    u_device1.capability = SPEED_FULL;
+    u_device1.in_length  = 64;
+    u_device2.capability = SPEED_FULL;
+    u_device2.in_length  = 64;
     u_device3.capability = SPEED_FULL;
     u_device3.in_length  = 64;
     start_chip();
@@ -2118,6 +2416,8 @@ module fujisawa_hub_tb;
     start_hubs();
     start_sofs_at(90000.0, 110000.0);
     enumerate_ports(3'b100);
+    attach_device(0);
+    attach_device(1);
 
     // Host A starts a periodic and a non-periodic split, then releases the port
     serial = device_interrupt_sent(2);
@@ -2187,7 +2487,26 @@ module fujisawa_hub_tb;
     // Host B abandons a split, so host A's request waits eight microframes and then proceeds
     host_split(HOST_B, 1'b0, 2, 2, IN, address_of[HOST_B][2], 2, 1'b0, nothing(), answer, got);
     u_checks.check(got && answer.size() == 1 && answer[0] == ACK, "host B's start split accepted");
-    handover(HOST_A, 2, $realtime + 8.0 * 125000.0, microframes);
+    ready = $realtime + 8.0 * 125000.0;
+    hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
+    u_checks.check(pending[2], "handover of port 3 back to host A refused");
+
+    // While it waits, host A enumerates its full-speed devices on ports 1 and 2 through their own
+    // translators and moves bulk and interrupt data through both
+    enumerate_order(HOST_A, '{0, 1});
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        split_bulk_out(HOST_A, p, address_of[HOST_A][p], pattern(2400 + 10 * p + i, 40 + 24 * i, i));
+        split_in(HOST_A, p, address_of[HOST_A][p], 2);
+        split_in(HOST_A, p, address_of[HOST_A][p], 3);
+      end
+    end
+    split_overlap(HOST_A, 0, address_of[HOST_A][0]);
+    split_overlap(HOST_A, 1, address_of[HOST_A][1]);
+    u_checks.check(u_device1.foreign_tokens == 0 && u_device2.foreign_tokens == 0,
+                   "ports 1 and 2 saw tokens of other devices");
+    pending[2] = 1'b0;
+    handover_wait(HOST_A, 2, ready, microframes);
     host_split(HOST_B, 1'b1, 2, 2, IN, address_of[HOST_B][2], 2, 1'b0, nothing(), answer, got);
     u_checks.check(!got || (answer.size() == 1 && answer[0] == ERR) ,
                    $sformatf("a dropped split's complete split answered %s, not ERR", show(answer)));
@@ -2559,6 +2878,13 @@ module fujisawa_hub_tb;
   task automatic link_protocol_checks();
     for (int k = 0; k < 5; k++) begin
       u_checks.check_value(phy_faults(k), 0, $sformatf("ULPI port %0d: link protocol faults", k));
+    end
+
+    // The Interface Specification, section 5.3, passes nothing to a port in reset, and section 6.3
+    // passes the new owner's SOFs until it enables the port. Where both apply the RTL follows 6.3.
+    if (u_device1.reset_sofs + u_device2.reset_sofs + u_device3.reset_sofs > 0) begin
+      u_checks.note($sformatf("SOFs received in a real port reset after the chirp: %0d, %0d and %0d on ports 1 to 3",
+                              u_device1.reset_sofs, u_device2.reset_sofs, u_device3.reset_sofs));
     end
     u_checks.check_value(u_host_a.unsolicited + u_host_b.unsolicited, 0, "packets the hosts did not ask for");
   endtask

@@ -36,6 +36,7 @@ module usb_device_model (
   bit    errors_expected = 1'b0;       // corrupted packets are part of the run
   int    bulk_nak        = 0;          // NAK this many bulk OUTs previous taking data
   real   reversion_ns    = 10000.0;    // high-speed idle before reverting to full speed
+  int    chirp_cycles    = 96;         // device chirp K, well past the hub's 32-cycle filter and its chirp
 
   // --------------------------------------------------------------------------
   // State
@@ -75,12 +76,15 @@ module usb_device_model (
   int     duplicates     = 0;      // OUT data with a repeated toggle
   int     resets         = 0;
   int     chirps         = 0;
+  int     chirps_at_reset = 0;
+  int     reset_sofs     = 0;      // SOFs received in a port reset after the hub chirp
   int     bad_packets    = 0;
   int     aborted_packets = 0;
   int     foreign_tokens = 0;
   int     own_tokens     = 0;
   int     sofs           = 0;
   real    last_sof_time  = -1.0e9;
+  bytes_t last_sof;
   real    packet_time[$];          // every packet received: start at the pad
   bytes_t packets[$];              // every packet received
   bit     packet_aborted[$];
@@ -111,6 +115,14 @@ module usb_device_model (
              8'h07, 8'h05, 8'h01, 8'h02, low, high, 8'h00,
              8'h07, 8'h05, 8'h82, 8'h02, low, high, 8'h00,
              8'h07, 8'h05, 8'h83, 8'h03, 8'h08, 8'h00, 8'h04};
+  endfunction
+
+  // Hub chirp as the PHY logs it, the PID byte of TXCMD 0x40 and 12 bytes
+  function automatic bytes_t hub_chirp();
+    bytes_t result;
+    result = '{8'hF0};
+    for (int i = 0; i < 12; i++) result.push_back(i % 2 == 0 ? 8'h00 : 8'hFF);
+    return result;
   endfunction
 
   // Language table at index 0, else a text longer than one packet in UTF-16LE
@@ -230,10 +242,11 @@ module usb_device_model (
     if (pid == SOF) begin
       sofs++;
       if (speed != SPEED_HIGH && $realtime - last_sof_time < 900000.0) begin
-        $error("%s: full-speed SOFs %0.1f ns apart, high-speed traffic leaks to this port", name,
-               $realtime - last_sof_time);
+        $error("%s: full-speed SOFs %0.1f ns apart, %s after %s, high-speed traffic leaks to this port", name,
+               $realtime - last_sof_time, show(packet), show(last_sof));
       end
       last_sof_time = $realtime;
+      last_sof      = packet;
       return;
     end
     if (pid == OUT || pid == IN || pid == SETUP || pid == PING) begin
@@ -382,9 +395,17 @@ module usb_device_model (
       packets.push_back(packet);
       packet_time.push_back(u_phy.tx_time[taken]);
       packet_aborted.push_back(u_phy.tx_aborted[taken]);
-      if (u_phy.tx_chirp[taken]) begin
+      if (u_phy.tx_chirp[taken] && packet.size() > 0 && packet[0] == 8'hF0) begin
         if (in_reset) chirps++;
         else $error("%s: chirp outside a port reset", name);
+        if (!same(packet, hub_chirp())) $error("%s: hub chirp %s is not 12 bytes of 00 and FF", name, show(packet));
+      end else if (u_phy.tx_chirp[taken] && in_reset && packet.size() > 0 && packet[0] == SOF
+                   && chirps > chirps_at_reset) begin
+        // The new owner's SOFs pass to a handed-over port through its real reset once the chirp
+        // has made it high speed. They are counted and reported, see reset_sofs.
+        reset_sofs++;
+      end else if (u_phy.tx_chirp[taken]) begin
+        $error("%s: a port in reset and chirp received %s", name, show(packet));
       end else if (u_phy.tx_aborted[taken]) begin
         aborted_packets++;
         token_open = 1'b0;
@@ -409,6 +430,7 @@ module usb_device_model (
       if (plugged && vbus) begin
         connected           = 1'b1;
         speed               = SPEED_FULL;
+        last_sof_time       = -1.0e9;
         address             = 0;
         configuration       = 0;
         u_phy.line_state    = 2'b01;
@@ -455,19 +477,22 @@ module usb_device_model (
         high_speed_seen = 1'b0;
         reset_toggles();
         u_phy.line_state = 2'b00;
+        chirps_at_reset = chirps;
         if (capability == SPEED_HIGH) begin
-          int previous;
           repeat (12) @(posedge ulpi_clk);
           u_phy.line_state = 2'b10;
-          repeat (48) @(posedge ulpi_clk);
+          repeat (chirp_cycles) @(posedge ulpi_clk);
           u_phy.line_state = 2'b00;
-          previous = chirps;
-          while (chirps <= previous && u_phy.bus_reset_now) @(posedge ulpi_clk);
-          high_speed_seen = chirps > previous;
+          while (chirps <= chirps_at_reset && u_phy.bus_reset_now) @(posedge ulpi_clk);
+          high_speed_seen = chirps > chirps_at_reset;
         end
       end
       while (u_phy.bus_reset_now) @(u_phy.bus_reset_now);
       if (in_reset) begin
+        // One hub chirp answers the device's K, none comes without it
+        if (chirps - chirps_at_reset != (capability == SPEED_HIGH ? 1 : 0)) begin
+          $error("%s: %0d hub chirps in one port reset", name, chirps - chirps_at_reset);
+        end
         in_reset = 1'b0;
         speed    = high_speed_seen ? SPEED_HIGH : SPEED_FULL;
         u_phy.line_state = high_speed_seen ? 2'b00 : 2'b01;
