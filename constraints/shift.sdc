@@ -42,13 +42,17 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 # ----------------------------------------------------------------------------
 
 # Scan in is on ulpi_d1_data[3:0] and scan out on ulpi_d2_data[3:0], each with half the shift period.
-# The tester holds every other pin steady while it shifts, and those pins take the same budget so that
-# no path is left unconstrained.
-set shift_inputs  [get_ports [list ulpi_*_data* ulpi_*_dir ulpi_*_nxt overcurrent_n*]]
+# The tester holds every other pin steady while it shifts and changes it no sooner than half the shift
+# period after an edge, which keeps held pins such as DIR free of hold buffers that would lengthen
+# their functional paths. The whole data buses of d1 and d2 keep the scan pins' budget.
+set scan_inputs   [get_ports [list ulpi_d1_data* ulpi_d2_data*]]
+set held_inputs   [get_ports [list ulpi_ua_data* ulpi_ub_data* ulpi_d3_data* ulpi_*_dir ulpi_*_nxt overcurrent_n*]]
 set shift_outputs [get_ports [list ulpi_*_data* ulpi_*_stp port_power*]]
 
-set_input_delay  -clock clk_scan -max 20.0 $shift_inputs
-set_input_delay  -clock clk_scan -min  1.0 $shift_inputs
+set_input_delay  -clock clk_scan -max 20.0 $scan_inputs
+set_input_delay  -clock clk_scan -min  1.0 $scan_inputs
+set_input_delay  -clock clk_scan -max 20.0 $held_inputs
+set_input_delay  -clock clk_scan -min 20.0 $held_inputs
 set_output_delay -clock clk_scan -max 20.0 $shift_outputs
 set_output_delay -clock clk_scan -min  0.0 $shift_outputs
 

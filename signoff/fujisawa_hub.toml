@@ -64,9 +64,16 @@ sdc  = ["constraints/shift.sdc"]
 name   = ["*"]
 driver = "sg13g2_buf_8"
 
-# While shifting, the tester holds every pin but the scan pins steady, with half the shift period
+# While shifting, the tester holds every pin but the scan pins steady and changes it no sooner
+# than half the shift period after an edge
 [[timing.port]]
-name      = ["ulpi_*", "overcurrent_n*", "port_power*"]
+name      = ["ulpi_ua_*", "ulpi_ub_*", "ulpi_d3_*", "ulpi_*_dir", "ulpi_*_nxt", "ulpi_*_clk", "ulpi_*_stp", "overcurrent_n*", "port_power*"]
+modes     = ["shift"]
+input_ns  = [20.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["ulpi_d1_data*", "ulpi_d2_data*"]
 modes     = ["shift"]
 input_ns  = [1.0, 20.0]
 output_ns = [0.0, 20.0]
