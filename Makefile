@@ -32,6 +32,7 @@ CTS_DB        := $(BUILD)/cts/cts.odb
 HOLD_DB       := $(BUILD)/hold/hold.odb
 GRT_DB        := $(BUILD)/grt/grt.odb
 ROUTE_DB      := $(BUILD)/route/route.odb
+ECO_DB        := $(BUILD)/eco/eco.odb
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
 # Stages after placement read their own settings, which leaves the placed database alone
@@ -44,7 +45,7 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts shift-hold global-route route gds \
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts shift-hold global-route route eco gds \
         check-floorplan picture layout-picture clean bench mutants model early check-placed ci signoff
 
 all: place
@@ -62,6 +63,7 @@ cts:          $(CTS_DB)
 shift-hold:   $(HOLD_DB)
 global-route: $(GRT_DB)
 route:        $(ROUTE_DB)
+eco:          $(ECO_DB)
 gds:          $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
@@ -128,6 +130,10 @@ $(ROUTE_DB): $(GRT_DB) flow/route.tcl flow/timing.tcl $(BACKEND)
 	$(call openroad_stage,route)
 	@cat $(@D)/reports/timing.rpt
 
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/timing.tcl $(BACKEND) $(SDC)
+	$(call openroad_stage,eco)
+	@cat $(@D)/reports/timing.rpt
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -137,12 +143,13 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 UNFILLED    := $(BUILD)/final/$(DESIGN)_unfilled.gds
 
-# Fill leaves out Activ and GatPoly, whose step runs for longer than half an hour on this die
-$(FINAL_GDS): $(ROUTE_DB) flow/gds.tcl flow/gds.py $(BACKEND)
+# The kit's fill script finds little room between routed wires and leaves Activ and GatPoly
+# unfilled, so an own fill in tiles gives the density rules their minimums
+$(FINAL_GDS): $(ECO_DB) flow/gds.tcl flow/gds.py flow/fill.py $(BACKEND)
 	$(call openroad_stage,gds)
 	$(KLAYOUT) -r flow/gds.py -rd build=$(abspath $(BUILD)) > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
-	$(KLAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ \
-	  $(abspath $(UNFILLED)) > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	$(KLAYOUT) -r flow/fill.py -rd input=$(abspath $(UNFILLED)) -rd output=$(abspath $@) \
+	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -197,4 +204,4 @@ include flow/checks.mk
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
 	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt \
-	       $(BUILD)/route $(BUILD)/final $(BUILD)/checks
+	       $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/checks
