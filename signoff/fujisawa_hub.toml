@@ -120,6 +120,13 @@ from   = ["u_core.u_port_*.u_rx_fifo.g_*_sync[*].u_sync.async_in_reg",
           "u_core.u_port_*.port_reset_core_reg"]
 reason = "Gray pointers of the elasticity FIFOs, which change one bit at a time, and levels that hold for many cycles of the capturing clock: register request and done, link ready, connect and speed, port reset"
 
+# Synthesis inverts the outputs of these reset-to-one first stages while mapping them and the
+# names are lost, so the speed synchronizers of bit 0 are listed by their netlist names
+[[crossing]]
+scheme = "synchroniser"
+from   = ["_94307_", "_94349_", "_94390_"]
+reason = "connect and speed bit 0 of downstream ports d3, d2 and d1 into the core, each a level that holds for many core cycles, through the g_speed_sync[0] synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_clock_reset.g_domain[*].domain_hold_reg",
