@@ -165,8 +165,8 @@ runs/placement.png: $(REPAIR_DB) flow/picture.tcl
 
 layout-picture: runs/layout.png
 
-runs/layout.png: $(ROUTE_DB) flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/route/picture.log flow/layout_picture.tcl > /dev/null
+runs/layout.png: $(FINAL_GDS) flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/final/picture.log flow/layout_picture.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off

@@ -434,7 +434,10 @@ at once.
 In ``shift`` the reset synchronizers are bypassed and the four chains run on ``clk`` through every
 domain, with lockup latches where a chain changes clock tree. The directions of the scan pads are
 forced by ``test_mode`` in the RTL, so the low nibble of ``ulpi_d1_data`` is an input and the low
-nibble of ``ulpi_d2_data`` an output.
+nibble of ``ulpi_d2_data`` an output. The scan pins have half the 40 ns shift period each way. The
+tester holds every other pin steady while it shifts and changes it no sooner than half the shift
+period after an edge, so that held pins such as DIR need no hold buffers, which would lengthen their
+functional paths.
 
 8. Floorplan and budgets
 ========================
@@ -544,6 +547,12 @@ tree, about 0.4 ns at the fast corner. With 50 ps of hold uncertainty the slack 
 The ULPI clock latency at the fast corner must therefore stay below about 0.95 ns, or the input
 registers need hold buffers. The ULPI trees are kept short for this reason.
 
+The sign-off configuration drives every input from an ``sg13g2_buf_8``. On the bidirectional data
+pins that driver also charges the 10 pF board load, which the 9.0 ns of the PHY already hold, and
+its 5.1 ns into that load and the input pad's 5.6 ns at the resulting 6.5 ns edge come on top. The
+sign-off timing therefore reads about -2.9 ns on these inputs. The project's own check times the same
+paths with the 1 ns board edge of this budget in place of the driver.
+
 8.5 DIR to data release
 -----------------------
 
@@ -595,6 +604,13 @@ tree is below.
 The SRAM clock pins carry a larger load than a flop and sit at the ends of the channels, so they
 are balanced as their own group of leaves. Each ULPI tree (pad, mux and two or three levels) comes
 to about 1.1 ns, well inside the insertion limit and within the hold bound of section 8.4.
+
+The tree builder balances each clock gate's subtree alone and takes the gate as one sink of the
+root tree, which left the branches of run 13 1.2 ns apart. The flow therefore delays every early
+branch, a gate's subtree or the sinks of one leaf buffer, with delay cells ahead of its root until
+its mean arrival meets the latest branch's. This brings the core skew inside its limit and puts the
+insertion at the latest branch's, 3.5 ns in run 16. The clock gates keep their early clock, so
+their enable paths lose the branch delay that their subtrees gain, about 1.3 ns.
 
 8.8 Power grid and IR drop
 --------------------------
@@ -771,3 +787,10 @@ figures and fails on any check.
    * - test=errors
      - a bad CRC5 token kept bad after the rewrite, bad CRC16, bad PID, RxError, a bad SETUP to the
        hub
+
+11. Design freeze
+=================
+
+The RTL is frozen at commit 3b463ca, the last change to ``rtl/``. Every layout from run 15 on is
+built from it. After the freeze an RTL change needs a reason from a sign-off report, a review
+finding or a failing bench run, and its commit message names that reason.

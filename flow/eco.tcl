@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Hold repair on the routed chip with extracted parasitics
+# Setup and hold repair on the routed chip
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]

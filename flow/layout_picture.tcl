@@ -5,10 +5,10 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build/route/route.odb
+read_db $build/final/fujisawa_hub.odb
 
 # As for the placement picture, the viewer runs from a plain session
-set view_script [file join $build route picture_view.tcl]
+set view_script [file join $build final picture_view.tcl]
 set view [open $view_script w]
 puts $view {
 gui::fit
