@@ -156,7 +156,10 @@ plan had been fixed. Its cases and their outcomes are below.
      - From the switch until the new owner enables the port, the new owner's SOFs alone are passed
        to the port (``sof_only``). SOFs timed by the hub for a silent new owner are not provided.
      - test=handover
-     - passes (bench, commit 09641fd); hub-timed SOFs not built
+     - passes (bench, commit 09641fd); hub-timed SOFs not built. Open: the RTL also passes the
+       new owner's SOFs during the port's first real reset after the chirp, which the Fujisawa-HUB
+       Interface Specification, section 5.3, excludes and section 6.3 allows. The bench counts
+       those SOFs apart (two on port 3 in test=idle) and the sections are not yet made to agree.
    * - S2
      - high
      - The crossbar forwards a SETUP before it knows whether the cache answers it, so the device
