@@ -16,3 +16,9 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 13,13_detailed_route_and_gds.rst,56408,37773,7894,route,-0.319,-1.195,-1.069,0,0,991907,56.3,extracted; constraints of 16:02; register hold -0.030; port_power hold -1.07; 18 antenna nets
 13,13_detailed_route_and_gds.rst,56452,37773,7894,route,-0.316,-1.104,-1.069,0,0,992147,56.3,after two antenna rounds (44 diodes); antenna 0; GDS with seal ring and metal fill
 14,14_partial_signoff.rst,56452,37773,7894,sign-off (timing layout crossings),-2.910,,-1.095,0,0,992150,56.3,partial sign-off of the run 13 database; power 52.491 mW
+15,15_frozen_rtl_rebuild.rst,,37861,7905,repair,-0.062,-0.215,0.042,not routed,not routed,,52.3,frozen RTL of 3b463ca; placement parasitics
+15,15_frozen_rtl_rebuild.rst,,37861,7905,cts,-0.077,-0.085,0.026,not routed,not routed,,56.0,branch balancing with 502 delay cells; shift hold repair after it (+0.025 shift hold)
+15,15_frozen_rtl_rebuild.rst,,37861,7905,global route,-0.391,-6.632,-0.231,0,not routed,,57.0,routed afresh after each repair
+15,15_frozen_rtl_rebuild.rst,,37861,7905,route,-0.596,-6.256,-0.032,0,0,,,extracted; core skew 0.509; DIR to data release -2.054 from shift hold buffers
+16,16_complete_signoff.rst,57338,37861,7905,eco,-0.140,-0.225,0.012,0,0,1010011,56.7,repair on the routed database; 55 shift hold buffers taken out; own fill
+16,16_complete_signoff.rst,57338,37861,7905,sign-off (complete),-2.921,,-0.032,0,0,1010011,56.7,SIGNOFF OPEN; clk_core setup -0.745 at max RC; power 60.738 mW; IR 1.38%

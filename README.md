@@ -8,74 +8,115 @@ owner's address to the device's own one. The chip is one flat level with a pad r
 11 single-port SRAMs and about 38,000 logic cells, clocked at 115 MHz in the core and at 60 MHz at
 each of the five ULPI ports.
 
-![Routed chip, run 13](runs/layout_small.png)
+![Routed chip, run 16](runs/layout_small.png)
 
-The design is **not signed off**. It is routed at full size with a GDS, seal ring and fill, but
-timing is not closed and the complete sign-off run has not been made. Section 2 lists what is open.
+The design is **not signed off**. The complete sign-off run of run 16 on the routed, filled chip
+ends SIGNOFF OPEN: 25 checks pass, and slack, electrical, crossings and routing stay open on
+the pending list. Section 2 lists what is open. The RTL is frozen at commit 3b463ca.
 
 ## 1. Targets and results
 
 The table gives each target of the specification against the latest measured figure and the run
-that made it. Bench figures come from the sign-off tool's bench check on the RTL (`make bench`).
-Flow figures come from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Runs 11
-to 13 were built from commit adff11d and runs 08 to 10 from the RTL before it.
+that made it. Bench figures come from the sign-off tool's bench check on the RTL. Flow figures come
+from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Runs 15 and 16 were built
+from the frozen RTL with the flow of commit 0018b8c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 09641fd |
-| Repeat latency, both ways, worst phase | at most 200 ns | 172.9 ns in RTL, pad delays not included | bench test=latency, commit 09641fd |
-| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 09641fd |
-| Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16 (33,470 at 8, which fails the bench) | synthesis, commit 3b463ca |
-| Core utilization | 52% | 52.3% placed, 56.3% routed | runs 10 and 13 |
-| Setup, clk_core, slow corner, placed | within 0.43 ns | -0.074 ns | run 10 |
-| Setup, ULPI clocks, slow corner, placed | within 0.83 ns | +0.069 ns (clk_ub) | run 10 |
-| Setup, clk_core, extracted | met | -0.316 ns | run 13 |
-| Hold, extracted, fast corner | met | -0.030 ns on registers, -1.069 ns on port_power | run 13 |
-| Core clock skew | 0.6 ns or less | 1.21 ns | run 13 |
-| ULPI clock skew | 0.5 ns or less | 0.24 to 0.39 ns | run 13 |
-| Core clock insertion from the pad | 3.5 ns or less | 1.75 to 2.97 ns | run 13 |
-| Hold buffers | under 8% of cell area | 0.8% placed | run 08 |
-| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 13 |
-| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 52.5 mW | partial sign-off run on the run 13 database |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop per core rail | 3% or less | not measured | |
-| Sign-off | SIGNOFF PASS | not run in full; timing, layout and crossings run on the run 13 database, misses in signoff/pending | |
+| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 3477dee |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 3477dee |
+| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 3477dee |
+| Bench run time, twelve runs | under 40 s | 55 s | sign-off bench check, commit 3477dee |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit 3477dee |
+| Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 3477dee |
+| Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16 (33,470 at 8, which fails the bench) | synthesis, run 15 |
+| Core utilization | 52% | 52.3% placed, 56.7% final | runs 15 and 16 |
+| Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | run 15 |
+| Setup, clk_core, final | met | -0.745 ns at maximum RC (-0.140 ns on the flow's nominal extraction) | run 16 |
+| Setup, ULPI data inputs, final | met | -2.921 ns with the board driver's delay into 10 pF, +6.333 ns with the specification's 1 ns board edge | run 16 |
+| Hold, final | met | -0.0003 ns functional, -0.032 ns in shift mode | run 16 |
+| Core clock skew | 0.6 ns or less | 0.511 ns | run 16 |
+| ULPI clock skew | 0.5 ns or less | 0.224 to 0.447 ns | run 16 |
+| Clock insertion from the pad | 3.5 ns or less | 3.500 ns core (over by under 1 ps), 2.102 ns ULPI | run 16 |
+| Hold buffers | under 8% of cell area | 1.99% | run 16 |
+| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 16 |
+| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 60.7 mW over the whole workload run, 35.0 mW of it in the pads | run 16 |
+| Idle power | at most 15% of full load | 18.3 mW over the idle window, 30.1% of full load | run 16 |
+| Static IR drop per core rail | 3% or less | 1.38% on VDD, 0.81% on VSS | run 16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open items in signoff/pending | run 16 |
 
 ## 2. Status
 
-Done: the specification, the interface specification and the review table in doc/; the
-Murphi models of the handover protocol (`make model`); the whole RTL at full size; the top-level
-testbench with its reference model, whose twelve runs all pass; the constraints of both modes,
-which the early sign-off run accepts; the flow from RTL through scan stitching, clock trees and
-routing to a GDS with seal ring and fill; the floorplan check.
+Done: the specification, the interface specification and the review table in doc/; the Murphi
+models of the handover protocol (`make model`); the whole RTL at full size, frozen; the top-level
+testbench with its reference model, whose twelve runs all pass and catch both mutant draws above
+their bars; the constraints of both modes; the flow from RTL through scan stitching, a balanced
+clock tree, routing and a repair on the routed database to a GDS with seal ring and own fill; the
+complete sign-off run in both modes at every corner (run 16); the project's own checks (scan
+flush, four-state reset, clock report, area, ULPI inputs at the board edge, idle power).
 
-Open: the items in signoff/pending, each with its figure. The mutant check catches 20 of 30 mutants
-and 7 of 20 in control logic (commit eaaee79), below its bars, and the twelve bench runs take about 110 s against the
-40 s that keeps mutant and gate-level runs short. The other main items are the core clock skew
-(the tree builder balances the clock gates and SRAMs on a tree of their own), the setup misses on
-extracted parasitics, the ULPI input budget at the 10 pF board load, the idle power ratio, the
-static IR drop, the clock report, the scan shift simulation, the four-state simulation after reset
-and the complete sign-off run.
+Open, each with its figure in signoff/pending:
+
+- The ULPI data inputs miss setup by 2.9 ns and their ports exceed the board driver's capacitance
+  limit. The configuration drives every input from an `sg13g2_buf_8`, which on the bidirectional
+  data pins also charges the specification's 10 pF board load after the 9.0 ns input delay that
+  already holds it. The own check ulpi-inputs times the same paths with the 1 ns board edge of the
+  specification's input budget and passes with 6.333 ns to spare.
+- Two lockup latches of chain 3 take their data from a synchronizer's first stage. The stitch
+  keeps first stages off the chain ends but not off the ends of a domain's slice.
+- Core clock insertion reaches 3.500 ns at the slow corner, at the limit, and utilization is 56.7%
+  against the plan's 52%.
+- Core setup misses by 0.745 ns at the maximum RC corner on nets of 210 to 260 fF behind weak
+  drivers, 34 signal pins exceed the slew limit there, and the DIR to data release of port d2 misses
+  by 29 ps. The repair on the routed database can only size cells, since rebuffering stops the
+  session there, and it reads the flow's nominal extraction, where core setup was -0.140 ns.
+- Hold misses by 0.3 ps into an SRAM address pin and by 32 ps in shift mode on eight
+  synchronizer first stages of port d1.
+- Idle power is 30.1% of full load against 15%. The pads at the 10 pF board load and the clock
+  trees keep switching while only SOFs pass.
+- The routing check's top-layer rule counts the chip pins on the kit's bond pads in TopMetal2.
+  This is a row marked `tool:`, and the floorplan check's layer setting stands in for it.
+- The bench takes 55 s against 40 s. Most of its 9.6 ms of simulated time is set by the RTL's
+  microframe, port reset and split hold times.
+- The sign-off tool reports a clock_skew_ns figure of 1.108 ns, where the own clock report reads
+  0.511 ns over the arrivals at the core's flop and SRAM clock pins. The two are not yet reconciled.
 
 ## 3. Use
 
 The project needs these tools on the path: `signoff` (the sign-off command, which judges the
-design), Yosys with read_slang, OpenROAD, Verilator 5, KLayout with its Python module, and the IHP
-SG13G2 kit in `$PDK_ROOT` with the platform files in `$FLOW_HOME/platforms`. `make model` also
-needs the Debian package rumur.
+design), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout with its Python
+module, and the IHP SG13G2 kit in `$PDK_ROOT` with the platform files in `$FLOW_HOME/platforms`.
+`make model` also needs the Debian package rumur.
 
 The test command is `make ci`, which `.ci/run` calls after it has installed what it uses. The
 other targets are below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench and mutant checks, flow through global placement, floorplan check, early sign-off run |
-| `make bench` | the sign-off tool's design and bench checks on the RTL |
+| `make ci` | bench, coverage and mutant checks, flow through global placement, floorplan check, early sign-off run |
+| `make bench` | the sign-off tool's design, bench and coverage checks on the RTL |
 | `make mutants` | the sign-off tool's mutant check of the bench |
 | `make place` | synthesis, floorplan, pads, macros, scan replacement, power grid, placement and repair |
-| `make gds` | scan stitching, clock trees, global and detailed route, GDS with seal ring and fill |
+| `make gds` | scan stitching, clock trees with branch balancing, shift mode hold repair, global and detailed route, repair on the routed database, GDS with seal ring and fill |
+| `make signoff` | the complete sign-off run on the GDS, then `make own-checks` |
+| `make own-checks` | scan flush, four-state reset, clock report, area, ULPI inputs at the board edge and idle power |
 | `make check-floorplan` | the floorplan and scan targets held against the repaired placement |
 | `make model` | the Murphi models of the handover protocol |
 
 All results go to build/. THREADS (default 8) sets the thread count of every OpenROAD and
 sign-off call.
+
+## 4. Own checks
+
+The sign-off command judges the design. Beside it, the project's own checks cover what the
+specification asks and the command does not judge. Each was seen to fail on a damaged input, as
+runs/16_complete_signoff.rst records.
+
+| Check | What it judges | Result, run 16 |
+|---|---|---|
+| scan-shift | each of the four chains flushes two patterns from ulpi_d1_data to ulpi_d2_data on the final netlist | pass, 1,977, 1,976, 1,976 and 1,976 flops |
+| four-state | no control output of the RTL is unknown after reset, in Icarus | pass, 88 outputs |
+| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | fail, core insertion 3.500 ns against 3.5 |
+| area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 1.99% |
+| ulpi-inputs | the ULPI data inputs with the 1 ns board edge in place of the board driver | pass, +6.333 ns setup, +0.426 ns hold |
+| idle-power | idle power of test=idle's idle window at most 15% of the workload's | fail, 0.301 of full load |
