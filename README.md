@@ -10,7 +10,7 @@ each of the five ULPI ports.
 
 ![Routed chip, run 16](runs/layout_small.png)
 
-The design is **not signed off**. The complete sign-off run of run 16 on the routed, filled chip
+The design is **not signed off**. The complete sign-off run on the routed, filled chip (run 16)
 ends SIGNOFF OPEN: 25 checks pass, and slack, electrical, crossings and routing stay open on
 the pending list. Section 2 lists what is open. The RTL is frozen at commit 3b463ca.
 
@@ -105,6 +105,11 @@ other targets are below.
 
 All results go to build/. THREADS (default 8) sets the thread count of every OpenROAD and
 sign-off call.
+
+Run 16's repair, GDS and fill stages ran as plain sessions with the Makefile's recipes, since the
+shift constraints changed after its shift hold stage had run and make would have rebuilt from
+there. A `make signoff` from a clean checkout rebuilds every stage with the current constraints,
+which gives fewer shift hold buffers than run 16. That rebuild has not been run yet.
 
 ## 4. Own checks
 
