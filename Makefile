@@ -45,7 +45,7 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place stitch cts shift-hold global-route route eco gds \
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco gds \
         check-floorplan picture layout-picture clean bench mutants model early check-placed ci signoff
 
 all: place
@@ -113,6 +113,15 @@ $(REPAIR_DB): $(GLOBAL_DB) flow/repair.tcl $(STAGE) $(SDC)
 $(STITCH_DB): $(REPAIR_DB) flow/stitch.tcl $(BACKEND)
 	$(call openroad_stage,stitch)
 	@cat $(@D)/reports/chains.rpt
+
+# Shift mode timed on the stitched placement, beside the flow
+SHIFT_TIMING := $(BUILD)/stitch/reports/shift_timing.rpt
+
+shift-timing: $(SHIFT_TIMING)
+
+$(SHIFT_TIMING): $(STITCH_DB) flow/shift_timing.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc
+	$(call openroad_stage,shift_timing)
+	@cat $@
 
 $(CTS_DB): $(STITCH_DB) flow/cts.tcl flow/clock_balance.tcl flow/timing.tcl $(BACKEND) $(SDC)
 	$(call openroad_stage,cts)

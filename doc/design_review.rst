@@ -193,3 +193,31 @@ plan had been fixed. Its cases and their outcomes are below.
 The protocol models found eight further cases in the handover and split rules. They and the rules
 that fixed them are in the Fujisawa-HUB Specification, section 9.3, and each is a case of
 test=handover or test=handover_splits.
+
+3. Implementation findings
+==========================
+
+The cases below were found on the built design, after both reviews. Each is open in the sense
+given in its status column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 31 14 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - medium
+     - At ``FIFO_DEPTH`` = 8 a downstream TX FIFO fills while a repeated packet waits for its
+       start, the crossbar drops the entries it cannot write, and the device never sees a whole
+       packet. The repeat path has no flow control, so the FIFO must hold the entries of the
+       pointer crossing, the start threshold, TXCMD and the first NXT (Fujisawa-HUB
+       Specification, section 4.4). The requirements accept depths of 8 to 32.
+     - ``FIFO_DEPTH`` stays at 16. Flow control from a TX FIFO back to the source's RX FIFO would
+       let 8 serve, and is not built.
+     - every bench run that enumerates a device through the hub, at depth 8
+     - open: depths below 16 fail; 16 passes every run

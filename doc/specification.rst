@@ -121,12 +121,12 @@ corner Liberty, buffers included).
      - 300
      - not counted alone
 
-The estimate totals about 32,400 cells. The whole chip synthesizes to 37,694 cells as the sign-off size
-check counts them (buffers, inverters and ties aside) at ``FIFO_DEPTH`` = 16, and to 33,470 at 8.
+The estimate totals about 32,400 cells. The frozen RTL synthesizes to 37,861 cells as the sign-off
+size check counts them (buffers, inverters and ties aside) at ``FIFO_DEPTH`` = 16 in run 15, and
+to 33,470 at 8 in a trial synthesis.
 A FIFO entry costs about 84 cells per port, both directions together, against the plan's 20 cells an
-entry. The depth stays at 16 because at 8 the upstream transmit FIFO overflows while a PHY holds NXT
-low after TXCMD, which the bench showed on every run that enumerates a device, and the FIFO is built
-for powers of two.
+entry. The depth stays at 16, the smallest power of two that holds a repeated packet's start
+(section 4.4), since the Gray pointers need a power of two.
 
 3. Memories
 ===========
@@ -282,10 +282,31 @@ bench checks the corner with stuffing-heavy data (section 10).
 --------------
 
 Each path moves one entry per core cycle against one byte per ULPI cycle, so the crossbar runs at
-0.52 of its rate at line rate and never backs up. The FIFOs only absorb the crossing phase and the
-drift, so throughput does not depend on ``FIFO_DEPTH``. A TX FIFO can overflow only when a host
-sends high-speed packets to a port that is not enabled at high speed, which the repeat enable
-prevents.
+0.52 of its rate at line rate and never backs up. The repeat path has no flow control, so a
+destination TX FIFO must hold every entry that arrives before the PHY takes the first one. That
+entry waits for the write pointer crossing, the two further entries of the start threshold, the
+TXCMD cycle and the PHY's first NXT, while the source writes one entry in each of its cycles. The
+core half sees the read pointer two core cycles late, and a PHY that raises NXT only after its
+SYNC adds four cycles. The table below gives the entries held, as the core half counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Case
+     - Entries held
+   * - PHY raising NXT one cycle after TXCMD, at most, seen in test=workload and test=latency
+     - 10
+   * - PHY raising NXT after a 32-bit SYNC, derived
+     - 14
+
+The first figure was read at ``FIFO_DEPTH`` = 16 with a probe on the FIFO's write side count,
+in a bench build of the frozen RTL that is not kept in the repository. Throughput therefore does
+not depend on ``FIFO_DEPTH`` from 16 up. At 8 a downstream TX FIFO fills while a repeated packet
+starts, the crossbar drops the entries it cannot write, and every run that enumerates a device
+through the hub fails. The requirements accept 8 to 32, which this design meets from 16 to 32
+only (Fujisawa-HUB Design Review, F1). A TX FIFO also overflows when a host sends high-speed
+packets to a port that is not enabled at high speed, which the repeat enable prevents.
 
 5. Transaction translator and cache
 ===================================
@@ -787,6 +808,14 @@ figures and fails on any check.
    * - test=errors
      - a bad CRC5 token kept bad after the rewrite, bad CRC16, bad PID, RxError, a bad SETUP to the
        hub
+
+Outside test=latency and test=domain_reset each PHY model places its clock edges on the nearest
+core clock edge, so that the runs need only the time steps of the core clock. The edges keep each
+PHY's mean rate and offset, and the phase of each ULPI clock to the core walks through the four
+positions of the core clock's half periods. test=latency keeps free edges, with the PHY clocks
+500 ppm apart, so that the drift reaches every phase of both crossings. test=domain_reset keeps
+them so that its check of STP at the core edge that starts a domain reset can tell that edge from
+a ULPI edge.
 
 11. Design freeze
 =================

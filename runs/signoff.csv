@@ -1,12 +1,12 @@
 name,figure,value
 fujisawa_hub,bench_handover_microframes,1
-fujisawa_hub,bench_idle_end_ns,934592
-fujisawa_hub,bench_idle_start_ns,673712
+fujisawa_hub,bench_idle_end_ns,808898
+fujisawa_hub,bench_idle_start_ns,548018
 fujisawa_hub,bench_port_mbps,480
 fujisawa_hub,bench_repeat_latency_ns,170.5
-fujisawa_hub,bench_workload_end_ns,622472
-fujisawa_hub,bench_workload_repeat_latency_ns,173.1
-fujisawa_hub,bench_workload_start_ns,409740
+fujisawa_hub,bench_workload_end_ns,612024
+fujisawa_hub,bench_workload_repeat_latency_ns,171.9
+fujisawa_hub,bench_workload_start_ns,404922
 fujisawa_hub,cell_area_um2,1.01001e+06
 fujisawa_hub,core_area_um2,3.22301e+06
 fujisawa_hub,die_area_um2,6.37842e+06

@@ -762,6 +762,7 @@ module fujisawa_hub_tb;
   // PHY clock offsets in ppm and phases in ns, ULPI ports ua, ub, d1, d2, d3
   real phy_ppm[5]   = '{ 150.0, -200.0, -250.0,  100.0, -50.0};
   real phy_phase[5] = '{   0.0,    5.3,   11.1,    2.7,   8.4};
+  bit  phy_rise_on_grid = 1'b1;
 
   task automatic configure_phys();
     u_host_a.name       = "host A";
@@ -799,10 +800,15 @@ module fujisawa_hub_tb;
     u_host_b.u_phy.upstream = 1'b1;
   endtask
 
-  // PHY falling edges share the time steps of the core clock edges
+  // PHY edges share the time steps of the core clock edges
   task automatic start_clocks();
     real step;
     step = real'(longint'(core_period * 500.0)) / 1000.0;
+    u_host_a.u_phy.rise_on_grid    = phy_rise_on_grid;
+    u_host_b.u_phy.rise_on_grid    = phy_rise_on_grid;
+    u_device1.u_phy.rise_on_grid   = phy_rise_on_grid;
+    u_device2.u_phy.rise_on_grid   = phy_rise_on_grid;
+    u_device3.u_phy.rise_on_grid   = phy_rise_on_grid;
     u_host_a.u_phy.edge_grid_ns    = step;
     u_host_b.u_phy.edge_grid_ns    = step;
     u_device1.u_phy.edge_grid_ns   = step;
@@ -1420,7 +1426,9 @@ module fujisawa_hub_tb;
     real    up_worst;
     int     out_count;
 
-    // Host and device PHYs 500 ppm apart
+    // Host and device PHYs 500 ppm apart, with free rising edges, so that the drift reaches every
+    // phase of the crossings
+    phy_rise_on_grid = 1'b0;
     phy_ppm[0] = 250.0;
     phy_ppm[2] = -250.0;
     start_chip();
@@ -1976,6 +1984,8 @@ module fujisawa_hub_tb;
     int     first;
     real    seen;
 
+    // Free PHY edges, so that the STP check below can tell a core edge from a ULPI edge
+    phy_rise_on_grid = 1'b0;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();

@@ -24,6 +24,7 @@ module ulpi_phy_model (
   real   tco_ns        = 2.0;
   real   edge_grid_ns  = 0.0;      // core clock half period, 0 for a free falling edge
   real   edge_origin_ns = 0.0;     // time of a core clock edge
+  bit    rise_on_grid  = 1'b0;     // rising edge on the core clock grid too
   bit    running       = 1'b0;
   int    tx_start_wait = 1;        // cycles from TXCMD to the first NXT
   int    rx_gap        = 4;        // idle cycles before a receive starts
@@ -551,15 +552,18 @@ module ulpi_phy_model (
 
   real half;
   real rise;
+  real rise_at;
   real fall;
   bit  turnaround_check;
   bit  first_pid_pending;
 
-  // Every time step costs a full evaluation of the chip, so a cycle has only the rising edge of
-  // its own. The falling edge moves to the nearest core clock edge, at most a quarter core period
-  // away, and carries the outputs decided at the rising edge. The link samples them at the next
-  // rising edge, as it would outputs 2.0 ns after the edge, and times logged for outputs are those
-  // of a PHY with tco_ns, the rising edge plus tco_ns.
+  // Every time step costs a full evaluation of the chip. The falling edge moves to the nearest core
+  // clock edge, at most a quarter core period away, and carries the outputs decided at the rising
+  // edge. The link samples them at the next rising edge, as it would outputs 2.0 ns after the edge,
+  // and times logged for outputs are those of a PHY with tco_ns, the rising edge plus tco_ns.
+  // With rise_on_grid the rising edge also moves to the nearest core clock edge, so the PHY adds no
+  // time step. The edges keep their mean rate and offset, and the phase to the core takes four
+  // values that the rate difference walks through.
   initial begin
     clk         = 1'b0;
     dir         = 1'b0;
@@ -581,7 +585,11 @@ module ulpi_phy_model (
       rise += half;
 
       // Inputs are taken at the rising edge, ahead of the link's own update at that edge
-      #(rise - $realtime);
+      rise_at = rise;
+      if (rise_on_grid && edge_grid_ns > 0.0 && edge_grid_ns < half) begin
+        rise_at = edge_origin_ns + real'(longint'((rise - edge_origin_ns) / edge_grid_ns)) * edge_grid_ns;
+      end
+      #(rise_at - $realtime);
       sampled_data  = data;
       sampled_stp   = stp;
       previous_rise = this_rise;

@@ -26,12 +26,14 @@ from the frozen RTL with the flow of commit 0018b8c.
 | Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 3477dee |
 | Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 3477dee |
 | Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 3477dee |
-| Bench run time, twelve runs | under 40 s | 55 s | sign-off bench check, commit 3477dee |
+| Bench run time, twelve runs | under 40 s | 44 s, from 65 s before run 17 | sign-off bench check alone, run 17 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit 3477dee |
 | Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 3477dee |
-| Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16 (33,470 at 8, which fails the bench) | synthesis, run 15 |
+| Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
 | Core utilization | 52% | 52.3% placed, 56.7% final | runs 15 and 16 |
 | Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | run 15 |
+| Setup, ULPI, slow corner, placed | within 0.83 ns | -4.427 ns with the board driver's delay into 10 pF | run 15 |
+| Setup, shift mode, slow corner, placed | within 2.0 ns | +7.180 ns on the stitched placement, ideal clocks | run 17 |
 | Setup, clk_core, final | met | -0.745 ns at maximum RC (-0.140 ns on the flow's nominal extraction) | run 16 |
 | Setup, ULPI data inputs, final | met | -2.921 ns with the board driver's delay into 10 pF, +6.333 ns with the specification's 1 ns board edge | run 16 |
 | Hold, final | met | -0.0003 ns functional, -0.032 ns in shift mode | run 16 |
@@ -76,10 +78,19 @@ Open, each with its figure in signoff/pending:
   trees keep switching while only SOFs pass.
 - The routing check's top-layer rule counts the chip pins on the kit's bond pads in TopMetal2.
   This is a row marked `tool:`, and the floorplan check's layer setting stands in for it.
-- The bench takes 55 s against 40 s. Most of its 9.6 ms of simulated time is set by the RTL's
-  microframe, port reset and split hold times.
+- The bench takes 44 s against 40 s. PHY clock edges on the core clock's grid took it down from
+  65 s (run 17). The rest is the chip's evaluation at every core clock edge over 9.3 ms of
+  simulated time, which the RTL's microframe, port resets and split hold times set.
+- The design needs `FIFO_DEPTH` of 16 or more, where the requirements accept 8 to 32. The repeat
+  path has no flow control, so a TX FIFO must hold a repeated packet's start, and at 8 every run
+  that enumerates a device through the hub fails (review table F1). The size therefore stays at
+  37,861 cells against about 30,000.
+- The ULPI inputs miss setup at placement too, by 4.4 ns in run 15, for the board driver reason
+  above. Core and shift mode placed timing are within their windows.
 - The sign-off tool reports a clock_skew_ns figure of 1.108 ns, where the own clock report reads
-  0.511 ns over the arrivals at the core's flop and SRAM clock pins. The two are not yet reconciled.
+  0.511 ns over the arrivals at the core's flop and SRAM clock pins. The tool's notes for this kit
+  record the same gap between OpenROAD's report_clock_skew and the spread of register arrivals.
+  The clocks check itself passes.
 
 ## 3. Use
 
