@@ -23,17 +23,17 @@ from the frozen RTL with the flow of commit 0018b8c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 3477dee |
-| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 3477dee |
-| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 3477dee |
-| Bench run time, twelve runs | under 40 s | 44 s, from 65 s before run 17 | sign-off bench check alone, run 17 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit 3477dee |
-| Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 3477dee |
+| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit be389e5 |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit be389e5 |
+| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit be389e5 |
+| Bench run time, twelve runs | under 40 s | 44 s, from 65 s before run 17 | sign-off bench check alone, commit be389e5 (run 17) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit be389e5 |
+| Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit be389e5 |
 | Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
 | Core utilization | 52% | 52.3% placed, 56.7% final | runs 15 and 16 |
 | Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | run 15 |
 | Setup, ULPI, slow corner, placed | within 0.83 ns | -4.427 ns with the board driver's delay into 10 pF | run 15 |
-| Setup, shift mode, slow corner, placed | within 2.0 ns | +7.180 ns on the stitched placement, ideal clocks | run 17 |
+| Setup, shift mode, slow corner, placed | within 2.0 ns | +7.180 ns on the stitched placement of run 15, ideal clocks | run 17 |
 | Setup, clk_core, final | met | -0.745 ns at maximum RC (-0.140 ns on the flow's nominal extraction) | run 16 |
 | Setup, ULPI data inputs, final | met | -2.921 ns with the board driver's delay into 10 pF, +6.333 ns with the specification's 1 ns board edge | run 16 |
 | Hold, final | met | -0.0003 ns functional, -0.032 ns in shift mode | run 16 |
@@ -111,6 +111,7 @@ other targets are below.
 | `make gds` | scan stitching, clock trees with branch balancing, shift mode hold repair, global and detailed route, repair on the routed database, GDS with seal ring and fill |
 | `make signoff` | the complete sign-off run on the GDS, then `make own-checks` |
 | `make own-checks` | scan flush, four-state reset, clock report, area, ULPI inputs at the board edge and idle power |
+| `make shift-timing` | shift mode timing of the stitched placement, before the clock tree |
 | `make check-floorplan` | the floorplan and scan targets held against the repaired placement |
 | `make model` | the Murphi models of the handover protocol |
 
