@@ -220,4 +220,4 @@ given in its status column.
      - ``FIFO_DEPTH`` stays at 16. Flow control from a TX FIFO back to the source's RX FIFO would
        let 8 serve, and is not built.
      - every bench run that enumerates a device through the hub, at depth 8
-     - open: depths below 16 fail; 16 passes every run
+     - open: 8 fails; 16 and 32 pass every run (bench, commit be389e5)

@@ -56,7 +56,8 @@ test=workload and test=latency, and the RX FIFOs at most 3. The upstream TX FIFO
 which is flow control of the hub's own packets and loses nothing.
 
 The repeat path has no flow control, so the destination's TX FIFO must hold every entry of the
-pointer crossing, the start threshold, TXCMD and the first NXT. The depth stays at 16. The
+pointer crossing, the start threshold, TXCMD and the first NXT. A trial build at depth 32 passed
+every run with the same figures. The depth stays at 16. The
 specification, section 4.4, derives the count, and the design review lists the case as F1.
 
 3. Shift mode at placement
