@@ -43,7 +43,8 @@ The level, clock, mode and pin names below are fixed, because the sign-off limit
    * - Scan chains 0 to 3
      - scan in on ``ulpi_d1_data[k]``, scan out on ``ulpi_d2_data[k]``
    * - Sizing parameter
-     - ``FIFO_DEPTH``, elasticity FIFO entries per port and direction, 16 (8 to 32 accepted)
+     - ``FIFO_DEPTH``, elasticity FIFO entries per port and direction, 16 (16 and 32 pass the
+       bench, 8 fails it, section 4.4)
 
 2. Units
 ========
@@ -460,6 +461,10 @@ tester holds every other pin steady while it shifts and changes it no sooner tha
 period after an edge, so that held pins such as DIR need no hold buffers, which would lengthen their
 functional paths.
 
+The chains are stitched by location after placement, one slice of each domain to each chain. A
+slice never ends on a synchronizer stage, whose output would then also feed the next domain's
+lockup latch or a scan-out pad, so the last plain flop of such a slice is moved to its end.
+
 8. Floorplan and budgets
 ========================
 
@@ -662,6 +667,15 @@ the drop are estimated below for a ring 30 um wide on TopMetal1 and TopMetal2 in
 The estimate leaves a wide margin for local current peaks at the clock root and the SRAM rows. The
 sign-off run measures the real figure.
 
+8.9 Parasitics
+--------------
+
+The flow extracts the routed layout once with the kit's extraction rules. Sign-off scales every
+capacitance of that extraction by 1.12 at the slow corner and by 0.88 at the fast one. The stages
+from the clock tree on scale their estimates and extractions the same way, so that repair works at
+the corners that sign-off times. The repair of run 16 read the unscaled extraction at every
+corner and left -0.140 ns of core setup there, where sign-off read -0.745 ns.
+
 9. Protocol models
 ==================
 
@@ -809,13 +823,14 @@ figures and fails on any check.
      - a bad CRC5 token kept bad after the rewrite, bad CRC16, bad PID, RxError, a bad SETUP to the
        hub
 
-Outside test=latency and test=domain_reset each PHY model places its clock edges on the nearest
-core clock edge, so that the runs need only the time steps of the core clock. The edges keep each
-PHY's mean rate and offset, and the phase of each ULPI clock to the core walks through the four
-positions of the core clock's half periods. test=latency keeps free edges, with the PHY clocks
-500 ppm apart, so that the drift reaches every phase of both crossings. test=domain_reset keeps
-them so that its check of STP at the core edge that starts a domain reset can tell that edge from
-a ULPI edge.
+In the other eight runs each PHY model places its clock edges on the nearest core clock edge, so
+that they need only the time steps of the core clock. The edges keep each PHY's mean rate and
+offset, and the phase of each ULPI clock to the core walks through the four positions of the core
+clock's half periods. Four runs keep free edges. test=latency does so with the PHY clocks 500 ppm
+apart, so that the drift reaches every phase of both crossings. test=domain_reset does so that its
+check of STP at the core edge that starts a domain reset can tell that edge from a ULPI edge.
+test=workload and test=idle do so because their activity gives the power figures, whose analysis
+takes each clock's period from the run.
 
 11. Design freeze
 =================

@@ -16,6 +16,15 @@ set lockup_latch          sg13g2_dllrq_1
 set scan_out_buffer       sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
+# Parasitics by corner
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts once with the kit's rules and scales every capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one. The stages from the tree on estimate and read their
+# parasitics with the same factors, so that repair sees the corners that sign-off times.
+array set corner_cap_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

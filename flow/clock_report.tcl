@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 # One corner a session, since several loaded corners mix their latencies
 set corner   $::env(CHECK_CORNER)
@@ -23,7 +25,7 @@ foreach lib $liberty($corner) {
 read_db $database
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_spef [scaled_spef $spef $corner]
 
 set failures 0
 set lines    {}

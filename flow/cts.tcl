@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 open_stage stitch
+set_corner_rc
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
@@ -41,6 +42,7 @@ report_cts -out_file [stage_report cts cts.rpt]
 
 set ::clock_tree_built 1
 read_constraints
+set_corner_rc
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 

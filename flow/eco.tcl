@@ -100,8 +100,9 @@ foreach port {ua ub d1 d2 d3} {
 
 # Nets that the repair changes take placement estimates, and every other net keeps the
 # extraction
+set_corner_rc
 estimate_parasitics -placement
-read_spef $build/route/route.spef
+read_corner_spef $build/route/route.spef
 timing_summary [stage_report eco timing_before.rpt]
 
 # Extraction moves the clock gates' enable paths most, since the gates take their clock
@@ -117,7 +118,7 @@ set_false_path -setup -from $board_driven
 repair_timing -setup -setup_margin 0.0 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 unset_path_exceptions -setup -from $board_driven
 
-# The margin covers the difference between this extraction and the sign-off corners' own
+# The margin covers what remains between this session's parasitics and sign-off's
 set eco_hold_margin 0.05
 
 unset_case_analysis [get_ports scan_en]
@@ -175,7 +176,7 @@ save_stage eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/eco/eco.spef
-read_spef  $build/eco/eco.spef
+read_corner_spef $build/eco/eco.spef
 timing_summary [stage_report eco timing.rpt]
 clock_summary  [stage_report eco clocks.rpt]
 

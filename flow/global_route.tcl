@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
 open_stage hold
+set_corner_rc
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells

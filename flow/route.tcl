@@ -55,11 +55,11 @@ check_antennas -report_file [stage_report route antennas.rpt]
 save_stage route
 write_def $build/route/route.def
 
-# One extraction serves every corner, as the kit has one set of rules
+# One extraction with the kit's rules, read at each corner with sign-off's scaling
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/route/route.spef
-read_spef  $build/route/route.spef
+read_corner_spef $build/route/route.spef
 timing_summary [stage_report route timing.rpt]
 clock_summary  [stage_report route clocks.rpt]
 

@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] timing.tcl]
 read_libraries
 read_db $build/cts/cts.odb
 read_sdc $root/constraints/shift.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers
 
 set_dont_use $dont_use_cells

@@ -197,26 +197,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Chain ends
 # ----------------------------------------------------------------------------
 
-# A chain ending on a synchronizer stage would carry an unsynchronized value to the pad,
-# so the last plain flop of the last domain is moved to the end.
+# A slice ending on a synchronizer stage would carry an unsynchronized value to the pad or
+# into the next domain's lockup latch, which the latch's data pin does in functional mode too.
+# The last plain flop of each slice is therefore moved to its end.
 set synchronizer_pattern {*stage[12]_reg*}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lassign [lindex $chain_flops($chain) end] domain order
-  set last [expr {[llength $order] - 1}]
-  if {![string match $synchronizer_pattern [[lindex $order $last] getName]]} {
-    continue
-  }
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $synchronizer_pattern [[lindex $order $index] getName]]} {
-      break
+  for {set segment 0} {$segment < [llength $chain_flops($chain)]} {incr segment} {
+    lassign [lindex $chain_flops($chain) $segment] domain order
+    set last [expr {[llength $order] - 1}]
+    if {![string match $synchronizer_pattern [[lindex $order $last] getName]]} {
+      continue
     }
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![string match $synchronizer_pattern [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "stitch: the $domain slice of chain $chain holds synchronizers only"
+    }
+    set plain [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $plain]]
+    lset chain_flops($chain) $segment [list $domain $order]
   }
-  if {$index < 0} {
-    error "stitch: chain $chain ends in a domain of synchronizers only"
-  }
-  set plain [lindex $order $index]
-  set order [concat [lreplace $order $index $index] [list $plain]]
-  lset chain_flops($chain) end [list $domain $order]
 }
 
 # ----------------------------------------------------------------------------

@@ -27,8 +27,11 @@ proc timing_summary {file} {
     foreach path $hold_paths {
       set hold [expr {min($hold, [get_property $path slack])}]
     }
-    set worst [expr {$worst > 1e29 ? "none" : [format %.3f $worst]}]
-    set hold  [expr {$hold  > 1e29 ? "none" : [format %.3f $hold]}]
+    # Formatted after the test, since expr would read the text back as a number
+    set worst [expr {$worst > 1e29 ? "none" : $worst}]
+    set hold  [expr {$hold  > 1e29 ? "none" : $hold}]
+    if {$worst ne "none"} { set worst [format %.3f $worst] }
+    if {$hold  ne "none"} { set hold  [format %.3f $hold] }
     puts $out [format "%-10s setup WNS %8s  TNS %10.3f  endpoints %6d  hold WNS %8s" \
       $name $worst $total [llength $setup_paths] $hold]
   }
@@ -100,4 +103,50 @@ proc rebuffer_chains {} {
     }
   }
   return $chained
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics by corner
+# ----------------------------------------------------------------------------
+
+# Layer and wire capacitance of the platform's estimate, scaled for each corner
+proc set_corner_rc {} {
+  global platform corner_names corner_cap_scale
+  source $platform/setRC.tcl
+  set lines [split [exec cat $platform/setRC.tcl] "\n"]
+  foreach corner $corner_names {
+    set scale $corner_cap_scale($corner)
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]
+      }
+    }
+  }
+}
+
+# A copy of one extraction with its capacitance unit scaled for a corner, as sign-off scales it
+proc scaled_spef {spef corner} {
+  global corner_cap_scale
+  set in [open $spef r]
+  set text [read $in]
+  close $in
+  set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $corner_cap_scale($corner) PF" text]
+  if {$count != 1} {
+    error "scaled_spef: no capacitance unit of 1 PF in $spef"
+  }
+  set scaled [file rootname $spef]_$corner.spef
+  set out [open $scaled w]
+  puts -nonewline $out $text
+  close $out
+  return $scaled
+}
+
+# One extraction read at every corner
+proc read_corner_spef {spef} {
+  global corner_names
+  foreach corner $corner_names {
+    read_spef -corner $corner [scaled_spef $spef $corner]
+  }
 }

@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 # The committed constraints drive every input from a board buffer that also charges the
 # 10 pF load of the bidirectional data pins, after the PHY's 9.0 ns output delay, which
@@ -42,7 +44,7 @@ close $sink
 set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
+read_corner_spef $::env(CHECK_SPEF)
 
 # ----------------------------------------------------------------------------
 # Slack from the data pins

@@ -1320,6 +1320,8 @@ module fujisawa_hub_tb;
     real    ratio;
     real    slowest;
 
+    // Free PHY edges, so that the activity for power runs each ULPI clock at its own period
+    phy_rise_on_grid = 1'b0;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
@@ -1378,6 +1380,8 @@ module fujisawa_hub_tb;
     int     sofs_a;
     int     sofs_b;
 
+    // Free PHY edges, so that the activity for power runs each ULPI clock at its own period
+    phy_rise_on_grid = 1'b0;
     start_chip();
     reset_release_time = $realtime;
     start_hubs();
