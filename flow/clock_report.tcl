@@ -183,7 +183,7 @@ verdict [expr {[llength $sram_pins] == $sram_count && $reached == $expected}] \
 set out [open $report w]
 puts $out "Clock report at the $corner corner"
 puts $out "Database   $database"
-puts $out "Parasitics $spef"
+puts $out "Parasitics $spef, capacitance times $corner_cap_scale($corner)"
 puts $out "Arrivals in ns from the chip's clock pin, late, with the 5% derate of the constraints"
 puts $out ""
 puts $out [format "%-8s %6s %5s %5s %8s %8s %8s %8s %8s" clock flops srams gates \

@@ -23,3 +23,4 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 16,16_complete_signoff.rst,57338,37861,7905,eco,-0.140,-0.225,0.012,0,0,1010011,56.7,repair on the routed database; 55 shift hold buffers taken out; own fill
 16,16_complete_signoff.rst,57338,37861,7905,sign-off (complete),-2.921,,-0.032,0,0,1010011,56.7,SIGNOFF OPEN; clk_core setup -0.745 at max RC; power 60.738 mW; IR 1.38%
 17,17_bench_time_fifo_depth_shift_placed.rst,,37861,7905,stitch (shift mode),7.180,0,-0.078,not routed,not routed,,,shift constraints on the stitched placement of run 15; ideal clocks; bench 44 s
+18,18_corner_parasitics_rebuild.rst,57194,37861,7905,sign-off (complete),-2.922,,0.0001,0,0,1010652,56.7,stitch to GDS at sign-off RC corners; SIGNOFF OPEN 26 passed; core setup -0.446 at max RC; crossings pass; power 60.988 mW
