@@ -37,6 +37,8 @@ errors                2.86         1.89         451
 Total                 56.8         37.2
 ====================  ===========  ===========  ==============
 
+test=workload and test=idle went back to free edges after this run (run 18), since the power
+analysis takes each ULPI clock's period from them, and the bench check then noted 44 s again.
 The bench check itself, run alone with 8 jobs, noted 44 s (``signoff run ... --only
 design,bench``), against 40 s. It runs eight runs at once, and each then takes longer than alone.
 Every run passes and prints the same figures as before, bar the times of its windows: port_mbps
