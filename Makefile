@@ -139,7 +139,7 @@ $(ROUTE_DB): $(GRT_DB) flow/route.tcl flow/timing.tcl $(BACKEND)
 	$(call openroad_stage,route)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/timing.tcl $(BACKEND) $(SDC)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/timing.tcl flow/clock_balance.tcl $(BACKEND) $(SDC)
 	$(call openroad_stage,eco)
 	@cat $(@D)/reports/timing.rpt
 

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Each route moves the clock wires, so timing repaired on global routes reads differently
 # once extracted. This stage repairs setup and hold on the routed database with the route
@@ -104,6 +105,188 @@ set_corner_rc
 estimate_parasitics -placement
 read_corner_spef $build/route/route.spef
 timing_summary [stage_report eco timing_before.rpt]
+
+# ----------------------------------------------------------------------------
+# Weak drivers of long nets
+# ----------------------------------------------------------------------------
+
+# Several complex gates come in one strength only (o21ai, nand3, nand4), and some of them
+# drive routed nets of up to 0.2 pF, with slews up to 3 ns at the slow corner. Sizing cannot
+# mend them, and the rebuffering of repair_timing stops on a routed database. Each such
+# driver gets an sg13g2_buf_8 at its own place, which takes over the routed net and its loads.
+# This runs ahead of the clock trim, since insert_buffer stops with EST-0104 once replace_cell
+# has changed a cell in the session.
+set weak_slew_ns      0.9
+set weak_slack_ns     0.2
+set slew_limit_ns     2.0
+set long_net_buffer   sg13g2_buf_8
+
+set weak_drivers {}
+foreach net [get_nets -hierarchical *] {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set pin  [lindex $drivers 0]
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $weak_slew_ns} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slew < $slew_limit_ns && ($slack eq "" || $slack > $weak_slack_ns)} {
+    continue
+  }
+  set cell   [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match *IOPad* $master] || $master in {sg13g2_buf_8 sg13g2_buf_16}} {
+    continue
+  }
+  lappend weak_drivers [list $net $cell $master $slew $slack]
+}
+
+# The SRAM inputs allow 0.595 ns of slew at the slow corner, so a single-strength gate into a
+# read or write enable breaks that limit from a shorter net
+set sram_slew_ns 0.5
+set weak_nets [lmap item $weak_drivers {get_full_name [lindex $item 0]}]
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $sram_slew_ns} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[get_full_name $net] in $weak_nets} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell   [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {$master in {sg13g2_buf_8 sg13g2_buf_16}} {
+    continue
+  }
+  lappend weak_nets [get_full_name $net]
+  lappend weak_drivers [list $net $cell $master $slew [get_property $driver slack_max]]
+}
+
+set out [open [stage_report eco weak_drivers.rpt] w]
+set count 0
+foreach item $weak_drivers {
+  lassign $item net cell master slew slack
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set name long_net_[incr count]
+  insert_buffer -buffer_cell $long_net_buffer -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  puts $out [format "%-16s %-48s %-20s slew %6.3f slack %s" $name [get_full_name $cell] $master $slew $slack]
+}
+close $out
+puts "eco: $count weak drivers buffered"
+
+# ----------------------------------------------------------------------------
+# Clock branch trim
+# ----------------------------------------------------------------------------
+
+# The tree stage balanced the core clock's branches on placement estimates, and the routed
+# clock wires spread the branch means by up to 0.67 ns at the slow corner. The delay cells
+# ahead of each branch are resized here, one step at a time, until the branch mean lies within
+# the window around the target. The target stays 0.2 ns under the specification's insertion
+# bound of 3.5 ns, which leaves the spread inside a branch and the rerouted cells their margin.
+set trim_target_ns    3.30
+set trim_above_ns     0.08
+set trim_below_ns     0.20
+set trim_sizes        {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc branch_delay_cells {kind root} {
+  set inst [[ord::get_db_block] findInst $root]
+  if {$kind eq "gate"} {
+    set input [$inst findITerm CLK]
+  } else {
+    set input [$inst findITerm A]
+  }
+  set cells {}
+  while {$input ne "NULL"} {
+    set driver [driver_of $input]
+    if {$driver eq "NULL" || ![string match clock_balance_* [$driver getName]] ||
+        [string match clock_balance_drive_* [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set input [$driver findITerm A]
+  }
+  return $cells
+}
+
+proc pins_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc trim_branches {clock file} {
+  global clock_branch trim_target_ns trim_above_ns trim_below_ns trim_sizes
+  set high [expr {$trim_target_ns + $trim_above_ns}]
+  set low  [expr {$trim_target_ns - $trim_below_ns}]
+  set out  [open $file w]
+  clock_branches $clock
+  set swaps 0
+  foreach key [lsort [array names clock_branch]] {
+    lassign [split $key ,] kind root
+    set pins {}
+    foreach sink $clock_branch($key) {
+      set iterm [lindex $sink 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set mean [pins_mean $pins]
+    if {$mean > $high} {
+      set step -1
+    } elseif {$mean < $low} {
+      set step 1
+    } else {
+      continue
+    }
+    set start  $mean
+    set cells  [branch_delay_cells $kind $root]
+    set before [lmap cell $cells {[$cell getMaster] getName}]
+
+    # A step that would carry the mean past the far side of the window is taken back
+    set moved 1
+    while {$moved && ($step < 0 ? $mean > $high : $mean < $low)} {
+      set moved 0
+      foreach cell $cells {
+        set master [[$cell getMaster] getName]
+        set index  [lsearch -exact $trim_sizes $master]
+        set next   [expr {$index + $step}]
+        if {$index < 0 || $next < 0 || $next >= [llength $trim_sizes]} {
+          continue
+        }
+        replace_cell [get_cells [$cell getName]] [lindex $trim_sizes $next]
+        set now [pins_mean $pins]
+        if {($step < 0 && $now < $low) || ($step > 0 && $now > $high)} {
+          replace_cell [get_cells [$cell getName]] $master
+          continue
+        }
+        set mean  $now
+        set moved 1
+        incr swaps
+        if {$step < 0 ? $mean <= $high : $mean >= $low} {
+          break
+        }
+      }
+    }
+    puts $out [format "%-5s %-72s sinks %5d mean %6.3f to %6.3f  %s to %s" $kind $root [llength $pins] \
+      $start $mean $before [lmap cell $cells {[$cell getMaster] getName}]]
+  }
+  puts $out "$swaps cells resized"
+  close $out
+  puts "eco: $swaps clock delay cells resized"
+}
+
+trim_branches clk_core [stage_report eco clock_trim.rpt]
+clock_summary [stage_report eco clocks_trim.rpt]
+timing_summary [stage_report eco timing_trim.rpt]
 
 # Extraction moves the clock gates' enable paths most, since the gates take their clock
 # high in the tree. The ULPI data inputs stay short by the board driver's delay into their
