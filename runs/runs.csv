@@ -24,3 +24,7 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 16,16_complete_signoff.rst,57338,37861,7905,sign-off (complete),-2.921,,-0.032,0,0,1010011,56.7,SIGNOFF OPEN; clk_core setup -0.745 at max RC; power 60.738 mW; IR 1.38%
 17,17_bench_time_fifo_depth_shift_placed.rst,,37861,7905,stitch (shift mode),7.180,0,-0.078,not routed,not routed,,,shift constraints on the stitched placement of run 15; ideal clocks; bench 44 s
 18,18_corner_parasitics_rebuild.rst,57194,37861,7905,sign-off (complete),-2.922,,0.0001,0,0,1010652,56.7,stitch to GDS at sign-off RC corners; SIGNOFF OPEN 26 passed; core setup -0.446 at max RC; crossings pass; power 60.988 mW
+19,19_clean_rebuild_and_clock_trim.rst,,37861,7905,repair,-0.062,-0.215,0.042,not routed,not routed,,52.3,make gds from an empty build at commit 62e11a8; synthesis and placement as run 15
+19,19_clean_rebuild_and_clock_trim.rst,,37861,7905,route,-0.579,-10.910,-0.019,0,0,,,extracted at sign-off's RC corners; tree to route as run 18
+19,19_clean_rebuild_and_clock_trim.rst,57370,37861,7905,eco,-0.021,-0.021,0.045,0,0,1011786,56.7,77 buffers on weak drivers; 190 clock delay cells trimmed; core skew 0.388 insertion 3.437
+19,19_clean_rebuild_and_clock_trim.rst,57370,37861,7905,sign-off (complete),-2.9225,,0.032,0,0,1011786,56.7,SIGNOFF OPEN 26 passed; core setup -0.021 on one path; slew met; power 60.720 mW; IR 1.38%
