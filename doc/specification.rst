@@ -635,10 +635,13 @@ The tree builder balances each clock gate's subtree alone and takes the gate as 
 root tree, which left the branches of run 13 1.2 ns apart. The flow therefore delays every early
 branch, a gate's subtree or the sinks of one leaf buffer, with delay cells ahead of its root until
 its mean arrival meets the latest branch's. This brings the core skew inside its limit and puts the
-insertion at the latest branch's. Read at the slow corner with sign-off's capacitance scaling
-(section 8.9), run 18 gives 3.711 ns of insertion and 0.672 ns of skew, both over their limits, and
-run 16's tree 3.577 ns and 0.496 ns. The clock gates keep their early clock, so
-their enable paths lose the branch delay that their subtrees gain, about 1.3 ns.
+insertion at the latest branch's. The balancing sets its target on placement estimates, and the
+routed clock wires move the late branches further out. The repair on the routed database
+therefore trims the branch delay cells again on the extracted tree. Each branch whose mean arrival
+lies outside 3.30 ns, from 0.20 ns below to 0.08 ns above, has its delay cells changed one size at
+a time until it lies inside. Read at the slow corner with sign-off's capacitance scaling (section
+8.9), run 19 gives 3.437 ns of insertion and 0.388 ns of skew. The clock gates keep their early
+clock, so their enable paths lose the branch delay that their subtrees gain, about 1.3 ns.
 
 8.8 Power grid and IR drop
 --------------------------
