@@ -172,9 +172,9 @@ picture: runs/placement.png
 runs/placement.png: $(REPAIR_DB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/repair/picture.log flow/picture.tcl > /dev/null
 
-layout-picture: runs/layout.png
+layout-picture: runs/layout.png runs/layout_small.png
 
-runs/layout.png: $(FINAL_GDS) flow/layout_picture.tcl
+runs/layout.png runs/layout_small.png &: $(FINAL_GDS) flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/final/picture.log flow/layout_picture.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
@@ -205,7 +205,7 @@ ci: bench mutants global-place check-placed early
 # The complete sign-off run on the final database, both modes at every corner, then the
 # project's own checks. The signoff command ends with exit 0 when every miss is on the pending list.
 signoff: $(FINAL_GDS)
-	$(SIGNOFF) --out $(BUILD)/signoff/full
+	$(SIGNOFF) --record --out $(BUILD)/signoff/full
 	$(MAKE) own-checks
 
 include flow/checks.mk

@@ -295,10 +295,11 @@ timing_summary [stage_report eco timing_trim.rpt]
 # loads between nets without a new or moved cell, which the rerouting below would not find.
 # Rebuffering and buffer removal read global routes that the routed database lacks and stop
 # the session (RSZ-0074, or signal 11 in makeBufferedNetGroute), so setup is repaired by
-# sizing alone.
+# sizing alone. Its margin of 0.05 ns covers the step from the placement estimates of the
+# changed nets to their extraction after the route, which left a path at -0.021 ns without it.
 set board_driven [get_ports ulpi_*_data*]
 set_false_path -setup -from $board_driven
-repair_timing -setup -setup_margin 0.0 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.05 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 unset_path_exceptions -setup -from $board_driven
 
 # The margin covers what remains between this session's parasitics and sign-off's

@@ -18,6 +18,7 @@ gui::set_display_controls "Misc/Instances/*"       visible false
 gui::set_display_controls "Misc/Scale bar"         visible true
 }
 puts $view "save_image -resolution 2 $root/runs/layout.png"
+puts $view "save_image -resolution 5 $root/runs/layout_small.png"
 close $view
 
 gui::show "source $view_script" false
