@@ -15,8 +15,8 @@ fujisawa_hub,exceptions,16
 fujisawa_hub,hold_slack_ns,0.031937
 fujisawa_hub,max_delays_ns,125.167
 fujisawa_hub,period_ns,8.696
-fujisawa_hub,power_mw,60.7205
+fujisawa_hub,power_mw,60.7191
 fujisawa_hub,setup_slack_ns,-2.9225
 fujisawa_hub,synth_cells,55339
 fujisawa_hub,timed_endpoints,48608
-fujisawa_hub,wire_length_um,3.62603e+06
+fujisawa_hub,wire_length_um,3.62604e+06
