@@ -28,3 +28,5 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 19,19_clean_rebuild_and_clock_trim.rst,,37861,7905,route,-0.579,-10.910,-0.019,0,0,,,extracted at sign-off's RC corners; tree to route as run 18
 19,19_clean_rebuild_and_clock_trim.rst,57370,37861,7905,eco,-0.021,-0.021,0.045,0,0,1011786,56.7,77 buffers on weak drivers; 190 clock delay cells trimmed; core skew 0.388 insertion 3.437
 19,19_clean_rebuild_and_clock_trim.rst,57370,37861,7905,sign-off (complete),-2.9225,,0.032,0,0,1011786,56.7,SIGNOFF OPEN 26 passed; core setup -0.021 on one path; slew met; power 60.720 mW; IR 1.38%
+20,20_setup_margin_and_idle_measure.rst,57370,37861,7905,eco,0.091,0.000,0.045,0,0,1011787,56.7,make gds from an empty build at commit 580a486; setup repair margin 0.05; stages before it as run 19
+20,20_setup_margin_and_idle_measure.rst,57370,37861,7905,sign-off (complete),-2.9225,,0.032,0,0,1011787,56.7,SIGNOFF OPEN 26 passed; core setup +0.091; only ULPI data inputs miss; standard-cell idle ratio 0.705
