@@ -92,11 +92,9 @@ set site                CoreSite
 set row_height          3.78
 set site_width          0.48
 
-# Expected growth of cell area from synthesis to the final database. The tree, its branch
-# balancing, the repairs and the hold cells took run 19's cell area to 1.17 times the
-# placed estimate of 1.06, so the die is sized for 52% at the end.
+# Expected growth of cell area from synthesis to the placed and repaired database
 set scan_area_per_flop  15.5
-set repair_growth       1.24
+set repair_growth       1.06
 
 # Pad ring from the die edge inward
 set sealring_offset     70

@@ -302,9 +302,8 @@ set_false_path -setup -from $board_driven
 repair_timing -setup -setup_margin 0.05 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 unset_path_exceptions -setup -from $board_driven
 
-# The margin covers what remains between this session's parasitics and sign-off's. At 0.05 ns
-# the SRAM data inputs of the larger die lost up to 0.065 ns once extracted.
-set eco_hold_margin 0.10
+# The margin covers what remains between this session's parasitics and sign-off's
+set eco_hold_margin 0.05
 
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -verbose
