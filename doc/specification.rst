@@ -431,8 +431,11 @@ input. The pad registers, the DIR and NXT monitor, the pointer synchronizers and
 timers sit on small ungated branches. Everything else is gated high in its tree. In each
 ``ulpi_port`` receive framing is gated by DIR and transmit logic by a non-empty TX FIFO or a transmit
 in progress. The FIFO storage arrays, the crossbar paths and each hub controller, translator and
-cache are gated on activity. With only SOFs moving, the idle power stays within the limit of the
-Interface Specification, section 10.
+cache are gated on activity. With only SOFs moving, the gated branches stop. The core trunk ahead
+of the gates and the branch balancing cells (section 8.7) keep switching, and run 20 measures the
+idle standard-cell power at 70.5% of full load, against the limit of the Interface Specification,
+section 10. Meeting that limit needs the gates at the root of the tree, each with a trunk of its
+own.
 
 7.2 Resets
 ----------
@@ -640,7 +643,7 @@ routed clock wires move the late branches further out. The repair on the routed 
 therefore trims the branch delay cells again on the extracted tree. Each branch whose mean arrival
 lies outside 3.30 ns, from 0.20 ns below to 0.08 ns above, has its delay cells changed one size at
 a time until it lies inside. Read at the slow corner with sign-off's capacitance scaling (section
-8.9), run 19 gives 3.437 ns of insertion and 0.388 ns of skew. The clock gates keep their early
+8.9), runs 19 and 20 give 3.437 ns of insertion and 0.388 ns of skew. The clock gates keep their early
 clock, so their enable paths lose the branch delay that their subtrees gain, about 1.3 ns.
 
 8.8 Power grid and IR drop

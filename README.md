@@ -8,45 +8,46 @@ owner's address to the device's own one. The chip is one flat level with a pad r
 11 single-port SRAMs and about 38,000 logic cells, clocked at 115 MHz in the core and at 60 MHz at
 each of the five ULPI ports.
 
-![Routed chip, run 18](runs/layout_small.png)
+![Routed chip, run 20](runs/layout_small.png)
 
-The design is **not signed off**. The complete sign-off run on the routed, filled chip (run 19)
+The design is **not signed off**. The complete sign-off run on the routed, filled chip (run 20)
 ends SIGNOFF OPEN: 26 checks pass, and slack, electrical and routing stay open on the pending
-list. Section 2 lists what is open. The RTL is frozen at commit 3b463ca.
+list. Every clock meets setup and hold except the ULPI data inputs, for the board driver reason in
+section 2. Section 2 lists what is open. The RTL is frozen at commit 3b463ca.
 
 ## 1. Targets and results
 
 The table gives each target of the specification against the latest measured figure and the run
 that made it. Bench figures come from the sign-off tool's bench check on the RTL. Flow figures come
-from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Runs 15 to 19 were built
-from the frozen RTL. Run 19 built every stage from synthesis to the filled GDS with `make gds` in
-an empty build folder, with the flow of commit 62e11a8.
+from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Runs 15 to 21 were built
+from the frozen RTL. Run 20 built every stage from synthesis to the filled GDS with `make gds` in
+an empty build folder, with the flow of commit 580a486, and ran `make signoff` on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 62e11a8 (run 19) |
-| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 62e11a8 (run 19) |
-| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 62e11a8 (run 19) |
+| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 580a486 (run 20) |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 580a486 (run 20) |
+| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 580a486 (run 20) |
 | Bench run time, twelve runs | under 40 s | 35.1 s run one after another, 48 s for the bench check with its 24 s simulator build | commit 62e11a8 (run 19) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit 62e11a8 (run 19) |
-| Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 62e11a8 (run 19) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit 580a486 (run 20) |
+| Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 580a486 (run 20) |
 | Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
-| Core utilization | 52% | 52.3% placed, 56.7% final | runs 19 |
-| Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | runs 15 and 19 |
+| Core utilization | 52% | 52.3% placed, 56.7% final | run 20 |
+| Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | runs 15, 19 and 20 |
 | Setup, ULPI, slow corner, placed | within 0.83 ns | -4.427 ns with the board driver's delay into 10 pF | run 15 |
 | Setup, shift mode, slow corner, placed | within 2.0 ns | +7.180 ns on the stitched placement of run 15, ideal clocks | run 17 |
-| Setup, clk_core, final | met | -0.021 ns at the maximum RC corner, on one path | run 19 |
-| Setup, ULPI data inputs, final | met | -2.922 ns with the board driver's delay into 10 pF, +6.331 ns with the specification's 1 ns board edge | run 19 |
-| Hold, final | met | +0.032 ns over both modes | run 19 |
-| Core clock skew | 0.6 ns or less | 0.388 ns at the maximum RC corner | run 19 |
-| ULPI clock skew | 0.5 ns or less | 0.238 to 0.462 ns | run 19 |
-| Clock insertion from the pad | 3.5 ns or less | 3.437 ns core, 2.131 ns ULPI, at the maximum RC corner | run 19 |
-| Hold buffers | under 8% of cell area | 1.84% | run 19 |
-| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 19 |
-| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 60.7 mW over the whole workload run | run 19 |
-| Idle power | at most 15% of full load | 18.3 mW over the idle window, 30.1% of full load | run 19 |
-| Static IR drop per core rail | 3% or less | 1.38% on the worse rail | run 19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open items in signoff/pending | run 19 |
+| Setup, clk_core, final | met | +0.091 ns at the maximum RC corner | run 20 |
+| Setup, ULPI data inputs, final | met | -2.922 ns with the board driver's delay into 10 pF, +6.331 ns with the specification's 1 ns board edge | run 20 |
+| Hold, final | met | +0.032 ns over both modes | run 20 |
+| Core clock skew | 0.6 ns or less | 0.388 ns at the maximum RC corner | run 20 |
+| ULPI clock skew | 0.5 ns or less | 0.238 to 0.462 ns | run 20 |
+| Clock insertion from the pad | 3.5 ns or less | 3.437 ns core, 2.131 ns ULPI, at the maximum RC corner | run 20 |
+| Hold buffers | under 8% of cell area | 1.84% | run 20 |
+| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 20 |
+| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 60.7 mW over the whole workload run, 25.7 mW of it in standard cells and 35.0 mW in pads | run 20 |
+| Idle power, standard cells | at most 15% of full load | 18.1 mW over the idle window, 70.5% of full load | run 20 |
+| Static IR drop per core rail | 3% or less | 1.38% on the worse rail | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open items in signoff/pending | run 20 |
 
 ## 2. Status
 
@@ -55,7 +56,7 @@ models of the handover protocol (`make model`); the whole RTL at full size, froz
 testbench with its reference model, whose twelve runs all pass and catch both mutant draws above
 their bars; the constraints of both modes; the flow from RTL through scan stitching, a balanced
 clock tree, routing and a repair on the routed database to a GDS with seal ring and own fill; the
-complete sign-off run in both modes at every corner (run 19); the project's own checks (scan
+complete sign-off run in both modes at every corner (run 20); the project's own checks (scan
 flush, four-state reset, clock report, area, ULPI inputs at the board edge, idle power).
 
 Open, each with its figure in signoff/pending:
@@ -65,13 +66,14 @@ Open, each with its figure in signoff/pending:
   data pins also charges the specification's 10 pF board load after the 9.0 ns input delay that
   already holds it. The own check ulpi-inputs times the same paths with the 1 ns board edge of the
   specification's input budget and passes with 6.331 ns to spare.
-- Core setup misses by 0.021 ns at the maximum RC corner on one path, from the slot table state
-  of translator 2 behind the translator's activity gate. No further repair was run on run 19's
-  database.
-- Utilization is 56.7% against the plan's 52%, with 3 points allowed, after the tree, the branch
-  balancing and the hold and antenna cells.
-- Idle power is 30.1% of full load against 15%. The pads at the 10 pF board load and the clock
-  trees keep switching while only SOFs pass.
+- Idle standard-cell power is 70.5% of full load against 15%. Logic takes under 1 mW even in the
+  workload, so both figures are ruled by the clock network, and the core clock trunk ahead of the
+  104 gates with its balancing cells (9.6 mW) switches at 115 MHz in both. Only gates at the root
+  of the tree, each with its own trunk, could remove that share. This change of the clock plan was
+  not made.
+- Utilization counts 56.7% of the core at the end against the 52% of the specification's
+  floorplan, which the placement meets (52.3%). A die sized for 52% at the end (run 21) placed at
+  46.6%, outside the floorplan check's 3 points, and was not kept.
 - The routing check's top-layer rule counts the chip pins on the kit's bond pads in TopMetal2.
   This is a row marked `tool:`, and the floorplan check's layer setting stands in for it.
 - The design needs `FIFO_DEPTH` of 16 or more, where the requirements accept 8 to 32. The repeat
@@ -107,9 +109,9 @@ other targets are below.
 All results go to build/. THREADS (default 8) sets the thread count of every OpenROAD and
 sign-off call.
 
-Run 19 ran `make gds` from an empty build folder, and synthesis and placement gave the figures of
-run 15 again. Its sign-off run and own checks were started by hand with the commands that
-`make signoff` runs, with `--record` added.
+Run 20 ran `make gds THREADS=8` from an empty build folder, and synthesis and placement gave the
+figures of runs 15 and 19 again. `make signoff THREADS=8` then made its sign-off run, which writes
+its figures to runs/signoff.csv, and the own checks.
 
 ## 4. Own checks
 
@@ -117,11 +119,11 @@ The sign-off command judges the design. Beside it, the project's own checks cove
 specification asks and the command does not judge. Each was seen to fail on a damaged input, as
 runs/16_complete_signoff.rst records.
 
-| Check | What it judges | Result, run 19 |
+| Check | What it judges | Result, run 20 |
 |---|---|---|
 | scan-shift | each of the four chains flushes two patterns from ulpi_d1_data to ulpi_d2_data on the final netlist | pass, 1,977, 1,976, 1,976 and 1,976 flops |
 | four-state | no control output of the RTL is unknown after reset, in Icarus | pass, 88 outputs |
 | clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.437 ns and skew 0.388 ns at the slow corner |
 | area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 1.84% |
 | ulpi-inputs | the ULPI data inputs with the 1 ns board edge in place of the board driver | pass, +6.331 ns setup, +0.420 ns hold |
-| idle-power | idle power of test=idle's idle window at most 15% of the workload's | fail, 0.301 of full load |
+| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's | fail, 0.705 of full load |
