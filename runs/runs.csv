@@ -30,3 +30,5 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 19,19_clean_rebuild_and_clock_trim.rst,57370,37861,7905,sign-off (complete),-2.9225,,0.032,0,0,1011786,56.7,SIGNOFF OPEN 26 passed; core setup -0.021 on one path; slew met; power 60.720 mW; IR 1.38%
 20,20_setup_margin_and_idle_measure.rst,57370,37861,7905,eco,0.091,0.000,0.045,0,0,1011787,56.7,make gds from an empty build at commit 580a486; setup repair margin 0.05; stages before it as run 19
 20,20_setup_margin_and_idle_measure.rst,57370,37861,7905,sign-off (complete),-2.9225,,0.032,0,0,1011787,56.7,SIGNOFF OPEN 26 passed; core setup +0.091; only ULPI data inputs miss; standard-cell idle ratio 0.705
+21,21_die_for_final_utilization.rst,,37861,7905,grt,-0.775,-31.339,-0.097,0,not routed,,,die 3291 x 2057 sized for 52% final; placed at 46.6%; run 20's netlist; THREADS=6
+21,21_die_for_final_utilization.rst,59171,37861,7905,sign-off (complete),-2.9297,,-0.028,0,0,1025635,52.6,SIGNOFF FAIL on TM2.c global density; shift hold -0.028 at a synchronizer; core setup +0.027; not kept
