@@ -2162,6 +2162,7 @@ module fujisawa_hub_tb;
     int           tokens_before;
     int           result;
     bytes_t       data;
+    int           serial;
 
     start_chip();
     reset_release_time = $realtime;
@@ -2236,12 +2237,50 @@ module fujisawa_hub_tb;
     u_checks.check(!got, $sformatf("a SETUP with a bad CRC16 answered %s by the hub", show(answer)));
     hub(HOST_A, get_descriptor(1, 18));
 
+    // SET_ADDRESS to the configured device 1 with its own address, completed by the device
+    device_control(HOST_A, 0, address_of[HOST_A][0], setup_bytes(8'h00, REQ_SET_ADDRESS, address_of[HOST_A][0], 0, 0),
+                   result, data);
+    u_checks.check_value(result, RESULT_OK, "host A: SET_ADDRESS to the configured device 1");
+    model_set_address(0, address_of[HOST_A][0]);
+
+    // A SETUP for address 42 with a bad CRC16, then two endpoint 0 INs answered with zero-length
+    // DATA0 and DATA1. The bad SETUP is no request (Interface Specification, section 2.3) and the
+    // SET_ADDRESS above is complete, so device 1 keeps its address for the bulk traffic below.
+    u_host_a.take_bus();
+    u_host_a.send(token(SETUP, address_of[HOST_A][0], 0));
+    bad = data_packet(DATA0, setup_bytes(8'h00, REQ_SET_ADDRESS, 42, 0, 0));
+    bad[4] = bad[4] ^ 8'h10;
+    u_host_a.send(bad);
+    u_host_a.receive(2000.0, got, answer, aborted);
+    u_host_a.release_bus();
+    u_checks.check(!got, $sformatf("a SETUP to device 1 with a bad CRC16 answered %s", show(answer)));
+    for (int i = 0; i < 2; i++) begin
+      host_in(HOST_A, address_of[HOST_A][0], 0, 1'b1, answer, got);
+      u_checks.check(got && packet_good(answer) && answer.size() == 3,
+                     $sformatf("endpoint 0 IN %0d after the bad SETUP answered %s", i, show(answer)));
+      #(300.0);
+    end
+
     // Device data with a bad CRC16 reaches the host corrupted, never repaired
     u_device1.errors_expected = 1'b0;
     u_device2.errors_expected = 1'b0;
     for (int i = 0; i < 2; i++) bulk_out(HOST_A, 0, address_of[HOST_A][0], pattern(1500 + i, 300, 0));
     bulk_in(HOST_A, 0, address_of[HOST_A][0]);
     bulk_in(HOST_A, 1, address_of[HOST_A][1]);
+
+    // PHY ua holds NXT off its TXCMD for 80 cycles, so a 512-byte IN from device 1 overflows the
+    // transmit FIFO of port ua, and the packet must reach host A aborted (Interface Specification,
+    // section 2.3). It is the run's last transfer to host A, as the link discards an aborted
+    // packet's rest up to an end that the overflow has already dropped.
+    serial       = device_bulk_in_sent(0);
+    count_before = tx_count(0);
+    u_host_a.u_phy.tx_start_wait = 80;
+    host_in(HOST_A, address_of[HOST_A][0], 2, 1'b1, answer, got);
+    u_host_a.u_phy.tx_start_wait = 1;
+    u_checks.check(tx_count(0) > count_before && tx_aborted(0, count_before),
+                   "host A: bulk IN that overflowed port ua must arrive aborted");
+    #(300.0);
+    u_checks.check_value(device_bulk_in_sent(0), serial, "port 1: an aborted bulk IN must not be acknowledged");
   endtask
 
   // --------------------------------------------------------------------------

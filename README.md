@@ -28,8 +28,8 @@ an empty build folder, with the flow of commit 580a486, and ran `make signoff` o
 | Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 580a486 (run 20) |
 | Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 580a486 (run 20) |
 | Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 580a486 (run 20) |
-| Bench run time, twelve runs | under 40 s | 35.1 s run one after another, 48 s for the bench check with its 24 s simulator build | commit 62e11a8 (run 19) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | mutant check, commit 580a486 (run 20) |
+| Bench run time, twelve runs | under 40 s | 20.5 s run one after another, 46 s for the bench check with its simulator build | bench of this commit, measured after run 21 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | mutant check on the bench of this commit, after run 21 |
 | Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 580a486 (run 20) |
 | Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
 | Core utilization | 52% | 52.3% placed, 56.7% final | run 20 |
@@ -80,6 +80,16 @@ Open, each with its figure in signoff/pending:
   path has no flow control, so a TX FIFO must hold a repeated packet's start, and at 8 every run
   that enumerates a device through the hub fails (review table F1). The size therefore stays at
   37,861 cells against about 30,000.
+- After a transmit FIFO overflow on an upstream port, which takes a PHY that holds NXT off its
+  TXCMD for tens of cycles, the packet is aborted as specified, but the crossbar also drops its
+  end entry. The link then discards the next packet to that host while it waits for an end, and
+  in the case tried the following bulk IN to host A got no answer. The bench checks the abort and
+  ends its host A traffic there, so the recovery is not checked. The RTL is frozen, and this is
+  not fixed.
+- Seven mutants survive the bench. Five change nothing at the pads, for the reasons in section 5.
+  Survivor 94 (a split released at the device skips its report) needs a full-speed split in
+  flight at the periodic drop, and survivor 104 (a shorter transaction timeout) changes a time that
+  the interface specification does not give. Neither is tested.
 - The ULPI inputs miss setup at placement too, by 4.4 ns in run 15, for the board driver reason
   above. Core and shift mode placed timing are within their windows.
 
@@ -117,7 +127,8 @@ its figures to runs/signoff.csv, and the own checks.
 
 The sign-off command judges the design. Beside it, the project's own checks cover what the
 specification asks and the command does not judge. Each was seen to fail on a damaged input, as
-runs/16_complete_signoff.rst records.
+runs/16_complete_signoff.rst records, and the idle power check again in its present form, as the
+run 20 record says.
 
 | Check | What it judges | Result, run 20 |
 |---|---|---|
@@ -127,3 +138,21 @@ runs/16_complete_signoff.rst records.
 | area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 1.84% |
 | ulpi-inputs | the ULPI data inputs with the 1 ns board edge in place of the board driver | pass, +6.331 ns setup, +0.420 ns hold |
 | idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's | fail, 0.705 of full load |
+
+## 5. Mutant survivors
+
+The mutant check on the present bench catches 28 of 30 mutants drawn over all modules and 15 of 20
+in control logic. Two survivors of run 20, 22 and 92, are caught by checks added to test=errors:
+an overflowed bulk IN must reach host A aborted and unacknowledged, and a SETUP with a bad CRC16
+after a completed SET_ADDRESS must not move the device. The seven that survive are below, each with
+what it changes. The effects come from reading the RTL, and none of them is proved.
+
+| Survivor | Mutant | Effect at the pads |
+|---|---|---|
+| 5 | tt_answer_sender.sv:182, `reserved_q != 2'd0` stuck at 0 in `busy` | none. `reserved_q` is 0 whenever the sender is idle, since every granted word is popped before it returns there |
+| 14 | xbar_down_path.sv:223, `tt_entry[9:8] == TAG_DATA` stuck at 1 | none. The entry after an accepted token PID is always its address byte |
+| 94 | tt_slot_table.sv:337, a split released at the device goes to FREE, not RETIRE | its completion report is skipped. Needs a full-speed split in flight at the periodic drop; not tested |
+| 104 | xbar_down_path.sv:356, bit 9 of the transaction timer inverted | the timeout for a silent device falls from 1,840 to 1,328 core cycles, a time the interface specification does not give; not tested |
+| 106 | ulpi_link.sv:462, `chirp_count` not cleared in the chirp command state | none. The Function Control write that starts every port reset clears the count |
+| 107 | ulpi_link.sv:559, link `ready` of port d1 stuck at 1 | none. After any reset the port reads disconnected for far longer than the two start-up writes that `ready` waits for |
+| 108 | descriptor_cache.sv:417, `abort_q` of cache 1 not reset | none. The next port reset clears it before anything is repeated to the port |
