@@ -312,8 +312,8 @@ packets to a port that is not enabled at high speed, which the repeat enable pre
 An upstream TX FIFO overflows when its PHY holds NXT off the TXCMD for many cycles, 80 in the
 bench. The packet then reaches the host aborted, as the Interface Specification, section 2.3,
 requires. The crossbar has also dropped the packet's end entry, however, and the link discards
-what follows until an end arrives, so the next packet to that host is lost. The host's retry
-recovers the transfer. The frozen RTL keeps this behaviour, and the bench checks only the abort.
+what follows until an end arrives, so the next packet to that host is lost. The frozen RTL keeps
+this behaviour. The bench checks only the abort, and not how the link recovers after it.
 
 5. Transaction translator and cache
 ===================================
