@@ -30,7 +30,7 @@ an empty build folder, with the flow of commit 580a486, and ran `make signoff` o
 | Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 580a486 (run 20) |
 | Bench run time, twelve runs | under 40 s | 20.5 s run one after another, 46 s for the bench check with its simulator build | bench of this commit, measured after run 21 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | mutant check on the bench of this commit, after run 21 |
-| Coverage | 90% of lines and branches | 95.2% lines, 92.5% branches | coverage check, commit 580a486 (run 20) |
+| Coverage | 90% of lines and branches | 95.7% lines, 93.0% branches | coverage check on the bench of this commit, after run 21 |
 | Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
 | Core utilization | 52% | 52.3% placed, 56.7% final | run 20 |
 | Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | runs 15, 19 and 20 |
@@ -142,7 +142,8 @@ run 20 record says.
 ## 5. Mutant survivors
 
 The mutant check on the present bench catches 28 of 30 mutants drawn over all modules and 15 of 20
-in control logic. Two survivors of run 20, 22 and 92, are caught by checks added to test=errors:
+in control logic. The same bench passes the gate-level simulation of run 20's final netlist
+(gatesim, 24 of 24 items). Two survivors of run 20, 22 and 92, are caught by checks added to test=errors:
 an overflowed bulk IN must reach host A aborted and unacknowledged, and a SETUP with a bad CRC16
 after a completed SET_ADDRESS must not move the device. The seven that survive are below, each with
 what it changes. The effects come from reading the RTL, and none of them is proved.
