@@ -1269,6 +1269,8 @@ module fujisawa_hub_tb;
     int  microframes;
     real asked;
     real ending;
+    real token_time;
+    real boundary;
     for (int p = PORTS - 1; p >= 0; p--) attach_device(p);
     asked = $realtime;
     hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 3));
@@ -1287,7 +1289,19 @@ module fujisawa_hub_tb;
         request_reset(HOST_A, 0);
         enumerate_device(HOST_A, 1, address_of[HOST_A][1]);
         hub(HOST_A, vendor_out(VENDOR_HANDOVER, 0, 2));
-        port2_asked = $realtime;
+
+        // Host A's IN to port 2 starts 14 us before host A's boundary, and host A leaves the data
+        // unacknowledged. A transaction without a handshake stays open for 16 us after its token,
+        // so port 2 is still host A's after that boundary and moves at the next one.
+        late_unacknowledged_in(HOST_A, 1, address_of[HOST_A][1], token_time, boundary);
+        u_checks.note($sformatf("port 2: unacknowledged IN at %0.0f ns, %0.0f ns before host A's boundary",
+                                token_time, boundary - token_time));
+        u_checks.check(boundary - token_time > 13000.0 && boundary - token_time < 15000.0,
+                       "unacknowledged IN to port 2 not placed 13 to 15 us before host A's boundary");
+        #(boundary + 2000.0 - $realtime);
+        hub(HOST_A, vendor_in(VENDOR_GET_OWNER, 0, 0));
+        check_port_status(HOST_A, 1);
+        port2_asked = token_time + 16000.0;
         enumerate_device(HOST_A, 0, address_of[HOST_A][0]);
       end
     join
@@ -1485,6 +1499,22 @@ module fujisawa_hub_tb;
     if (next_sof - $realtime < 15000.0) next_sof += 125000.0;
     #(next_sof - $realtime - 14000.0);
     bulk_in(h, p, address);
+  endtask
+
+  // IN timed as late_bulk_in, whose data host h leaves unacknowledged, as after a CRC error on its
+  // side. Returns when the token reached the hub's pads, and the SOF it was timed against.
+  task automatic late_unacknowledged_in(input int h, input int p, input int address, output real token_time,
+                                        output real next_sof);
+    bytes_t answer;
+    bit     got;
+    next_sof = h == HOST_A ? u_host_a.next_sof_time : u_host_b.next_sof_time;
+    if (next_sof - $realtime < 15000.0) next_sof += 125000.0;
+    #(next_sof - $realtime - 14000.0);
+    host_in(h, address, 2, 1'b0, answer, got);
+    token_time = h == HOST_A ? u_host_a.u_phy.rx_first_time[$] : u_host_b.u_phy.rx_first_time[$];
+    u_checks.check(got && answer.size() > 1 && is_data_pid(answer[0]),
+                   $sformatf("%s: unacknowledged IN to port %0d answered %s", host_name(h), p + 1,
+                             got ? show(answer) : "nothing"));
   endtask
 
   // Wrap of host h's hub timer after a time, counted from the host's last SOF. The timer restarts
