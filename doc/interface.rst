@@ -960,6 +960,10 @@ covers a request of the owner whose status stage completes after the port has be
 other host's earlier request. An SOF repeated to the port is no transaction, so the releasing host's
 own SOF, which marks its boundary, never holds the switch back.
 
+A transaction with the port is open from a token forwarded to its device until a handshake passes in
+either direction, or, after a token issued by the translator, until the device's data packet. A
+transaction that gets neither stays open for 16 us after its token.
+
 6.3 Enumeration by the new owner
 --------------------------------
 
@@ -1010,8 +1014,9 @@ Each translator holds two control or bulk transactions. A start split with SETUP
 data (up to 64 bytes) is answered with ACK when a slot is free and the host is not refused, else
 with NAK. A start split with IN is answered the same way. The held transaction is issued on the
 port at full or low speed with the token bytes as received, and the device's handshake or data is
-stored. No answer within 16 us is stored as a timeout. IN data with a good CRC16 is acknowledged to
-the device.
+stored. The answer window opens when the last byte of the issued packet enters the port's transmit
+FIFO. No answer within 4,096 core cycles (35.6 us) at full speed, or 16,384 (142.5 us) at low
+speed, is stored as a timeout. IN data with a good CRC16 is acknowledged to the device.
 
 A complete split is answered with NYET until the transaction is done, then with the stored
 handshake (ACK, NAK, STALL), the stored data packet with its own CRC, or ERR after a timeout. The

@@ -29,7 +29,7 @@ an empty build folder, with the flow of commit 580a486, and ran `make signoff` o
 | Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 580a486 (run 20) |
 | Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 580a486 (run 20) |
 | Bench run time, twelve runs | under 40 s | 20.5 s run one after another, 46 s for the bench check with its simulator build | bench of this commit, measured after run 21 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | mutant check on the bench of this commit, after run 21 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | mutant check on the bench of commit b56fe4c |
 | Coverage | 90% of lines and branches | 95.7% lines, 93.0% branches | coverage check on the bench of this commit, after run 21 |
 | Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
 | Core utilization | 52% | 52.3% placed, 56.7% final | run 20 |
@@ -86,10 +86,15 @@ Open, each with its figure in signoff/pending:
   in the case tried the following bulk IN to host A got no answer. The bench checks the abort and
   ends its host A traffic there, so the recovery is not checked. The RTL is frozen, and this is
   not fixed.
-- Seven mutants survive the bench. Five change nothing at the pads, for the reasons in section 5.
-  Survivor 94 (a split released at the device skips its report) needs a full-speed split in
-  flight at the periodic drop, and survivor 104 (a shorter transaction timeout) changes a time that
-  the interface specification does not give. Neither is tested.
+- Six mutants survive the bench. Five change nothing at the pads, for the reasons in section 5.
+  Survivor 94 (a split released at the device skips its report) is not tested, and by reading it
+  needs a low-speed split still on the bus after the switch, which the bench's full-speed devices
+  cannot leave.
+- The interface specification gave 16 us for the translator's answer timeout, while the frozen
+  RTL waits 4,096 core cycles (35.6 us) at full speed from the packet's last byte in the transmit
+  FIFO. A scratch copy of test=handover_silent saw data returned for a device answering 33 us
+  after the token and ERR at 35 us. The specification now gives the RTL's window, and no bench run
+  checks it yet.
 - The ULPI inputs miss setup at placement too, by 4.4 ns in run 15, for the board driver reason
   above. Core and shift mode placed timing are within their windows.
 
@@ -141,19 +146,20 @@ run 20 record says.
 
 ## 5. Mutant survivors
 
-The mutant check on the present bench catches 28 of 30 mutants drawn over all modules and 15 of 20
+The mutant check on the present bench catches 28 of 30 mutants drawn over all modules and 16 of 20
 in control logic. The same bench passes the gate-level simulation of run 20's final netlist
 (gatesim, 24 of 24 items). Two survivors of run 20, 22 and 92, are caught by checks added to test=errors:
 an overflowed bulk IN must reach host A aborted and unacknowledged, and a SETUP with a bad CRC16
-after a completed SET_ADDRESS must not move the device. The seven that survive are below, each with
-what it changes. The effects come from reading the RTL, and none of them is proved.
+after a completed SET_ADDRESS must not move the device. Survivor 104 of the same draw is caught by
+test=idle, where host A leaves an IN to port 2 unacknowledged 14 us before its boundary and the
+port must stay host A's until the next one. The six that survive are below, each with what it
+changes. The effects come from reading the RTL, and none of them is proved.
 
 | Survivor | Mutant | Effect at the pads |
 |---|---|---|
 | 5 | tt_answer_sender.sv:182, `reserved_q != 2'd0` stuck at 0 in `busy` | none. `reserved_q` is 0 whenever the sender is idle, since every granted word is popped before it returns there |
 | 14 | xbar_down_path.sv:223, `tt_entry[9:8] == TAG_DATA` stuck at 1 | none. The entry after an accepted token PID is always its address byte |
-| 94 | tt_slot_table.sv:337, a split released at the device goes to FREE, not RETIRE | its completion report is skipped. Needs a full-speed split in flight at the periodic drop; not tested |
-| 104 | xbar_down_path.sv:356, bit 9 of the transaction timer inverted | the timeout for a silent device falls from 1,840 to 1,328 core cycles, a time the interface specification does not give; not tested |
+| 94 | tt_slot_table.sv:337, a split released at the device goes to FREE, not RETIRE | its completion report is skipped, to a tracker that the periodic drop has already cleared. A full-speed slot finishes well before the eighth boundary, so only a low-speed split still on the bus after the switch could show it; not tested |
 | 106 | ulpi_link.sv:462, `chirp_count` not cleared in the chirp command state | none. The Function Control write that starts every port reset clears the count |
 | 107 | ulpi_link.sv:559, link `ready` of port d1 stuck at 1 | none. After any reset the port reads disconnected for far longer than the two start-up writes that `ready` waits for |
 | 108 | descriptor_cache.sv:417, `abort_q` of cache 1 not reset | none. The next port reset clears it before anything is repeated to the port |
