@@ -324,6 +324,32 @@ module fujisawa_hub_tb;
     endcase
   endtask
 
+  // Delay from a packet's end to the device's answer, and IN tokens it leaves unanswered
+  task automatic set_response_delay(input int p, input real delay);
+    case (p)
+      0:       u_device1.response_delay = delay;
+      1:       u_device2.response_delay = delay;
+      default: u_device3.response_delay = delay;
+    endcase
+  endtask
+
+  task automatic leave_unanswered(input int p, input int count);
+    case (p)
+      0:       u_device1.in_unanswered = count;
+      1:       u_device2.in_unanswered = count;
+      default: u_device3.in_unanswered = count;
+    endcase
+  endtask
+
+  // Packets the device's PHY has passed to the port
+  function automatic int device_packets_sent(input int p);
+    case (p)
+      0:       return u_device1.u_phy.rx_sent;
+      1:       return u_device2.u_phy.rx_sent;
+      default: return u_device3.u_phy.rx_sent;
+    endcase
+  endfunction
+
   // PHY register as the bench's PHY model holds it, ULPI port k = ua, ub, d1, d2, d3
   function automatic byte unsigned phy_register(input int k, input int address);
     case (k)
@@ -2366,6 +2392,53 @@ module fujisawa_hub_tb;
     end
   endtask
 
+  // Held bulk INs whose device answers 25 us after the token, 45 us after it and never. The window
+  // of 4,096 core cycles opens when the token's last entry enters the TX FIFO, and an answer 150 ns
+  // after the token reaches the translator about 1.65 us into it. The edge therefore falls near
+  // 34 us after the token, about 9 us from both delays.
+  task automatic answer_window(input int h, input int p, input int address);
+    bytes_t answer;
+    int     result;
+    int     serial;
+    int     sent;
+    real    limit;
+
+    // Answer inside the window
+    serial = device_bulk_in_sent(p);
+    set_response_delay(p, 25000.0);
+    split_in(h, p, address, 2);
+    u_checks.check_value(device_bulk_in_sent(p), serial + 1,
+                         $sformatf("port %0d: bulk INs acknowledged after an answer at 25 us", p + 1));
+
+    // Answer after the window
+    serial = device_bulk_in_sent(p);
+    sent   = device_packets_sent(p);
+    set_response_delay(p, 45000.0);
+    split_stage(h, p, 2, IN, address, 2, 1'b0, nothing(), answer, result);
+    u_checks.check(result == RESULT_ERROR && answer.size() == 1 && answer[0] == ERR,
+                   $sformatf("%s: bulk IN from port %0d answered 45 us after the token completed with %s, not ERR",
+                             host_name(h), p + 1, show(answer)));
+
+    // Late data sent, and no ACK within 5 us of its end
+    limit = $realtime + 100000.0;
+    while (device_packets_sent(p) == sent && $realtime < limit) #(1000.0);
+    u_checks.check(device_packets_sent(p) > sent, $sformatf("port %0d: late bulk IN data never sent", p + 1));
+    #(5000.0);
+    set_response_delay(p, 150.0);
+    u_checks.check_value(device_bulk_in_sent(p), serial,
+                         $sformatf("port %0d: bulk INs acknowledged after an answer at 45 us", p + 1));
+
+    // No answer
+    leave_unanswered(p, 1);
+    split_stage(h, p, 2, IN, address, 2, 1'b0, nothing(), answer, result);
+    u_checks.check(result == RESULT_ERROR && answer.size() == 1 && answer[0] == ERR,
+                   $sformatf("%s: unanswered bulk IN from port %0d completed with %s, not ERR", host_name(h), p + 1,
+                             show(answer)));
+
+    // The device still holds the data that timed out, in the same toggle
+    split_in(h, p, address, 2);
+  endtask
+
   // A bulk IN and a bulk OUT held at once in port p's translator, in both of its non-periodic
   // slots, then completed in turn, each with its own data
   task automatic split_overlap(input int h, input int p, input int address);
@@ -2472,6 +2545,9 @@ module fujisawa_hub_tb;
     u_checks.check(u_device3.foreign_tokens == 0, "port 3 saw no high-speed traffic of other devices");
     bulk_out(HOST_A, 1, address_of[HOST_A][1], pattern(1900, 512, 0));
     split_in(HOST_A, 2, address_of[HOST_A][2], 2);
+
+    // Device answers inside, after and without the translator's answer window
+    answer_window(HOST_A, 2, address_of[HOST_A][2]);
   endtask
 
   // --------------------------------------------------------------------------

@@ -35,6 +35,7 @@ module usb_device_model (
   int    in_kind         = 0;          // payload pattern of bulk IN
   bit    errors_expected = 1'b0;       // corrupted packets are part of the run
   int    bulk_nak        = 0;          // NAK this many bulk OUTs previous taking data
+  int    in_unanswered   = 0;          // leave this many IN tokens unanswered
   real   reversion_ns    = 10000.0;    // high-speed idle before reverting to full speed
   int    chirp_cycles    = 96;         // device chirp K, well past the hub's 32-cycle filter and its chirp
 
@@ -328,6 +329,10 @@ module usb_device_model (
   task automatic in_token();
     bytes_t payload;
     token_open = 1'b0;
+    if (in_unanswered > 0) begin
+      in_unanswered--;
+      return;
+    end
     case (token_ep)
       0: begin
         if (control_stall) begin
