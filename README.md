@@ -93,8 +93,9 @@ Open, each with its figure in signoff/pending:
 - The interface specification gave 16 us for the translator's answer timeout, while the frozen
   RTL waits 4,096 core cycles (35.6 us) at full speed from the packet's last byte in the transmit
   FIFO. A scratch copy of test=handover_silent saw data returned for a device answering 33 us
-  after the token and ERR at 35 us. The specification now gives the RTL's window, and no bench run
-  checks it yet.
+  after the token and ERR at 35 us. The specification now gives the RTL's window, and
+  test=translator checks it with a full-speed device answering 25 us after the token, 45 us after
+  it and never. The low-speed window is not checked, since the bench has no low-speed device.
 - The ULPI inputs miss setup at placement too, by 4.4 ns in run 15, for the board driver reason
   above. Core and shift mode placed timing are within their windows.
 
