@@ -28,11 +28,16 @@ array set corner_cap_scale {slow 1.12 typ 1.00 fast 0.88}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_root_buffer       sg13g2_buf_16
-set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Left to choose, the builder took sg13g2_buf_16 for all of its 2,158 buffers, 96,000 um2 of
+# cells that switch at 115 MHz. Wire segments get sg13g2_buf_8 every 200 um and leaf clusters of
+# 8 sinks an sg13g2_buf_4, which run 22 found faster to the latest sink than the old tree.
+set cts_root_buffer       sg13g2_buf_8
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8}
+set cts_tree_buffer       sg13g2_buf_8
+set cts_sink_buffer       sg13g2_buf_4
 set cts_cluster_size      8
 set cts_cluster_diameter  60
-set cts_buffer_distance   100
+set cts_buffer_distance   200
 
 # Delay cells for the branch balancing, longest first, each with its delay at the slow
 # corner into one clock pin, a little above the table's so that no branch passes the target

@@ -23,15 +23,20 @@ estimate_parasitics -placement
 # with each clock gate as a sink of it and a tree of its own below. Each ULPI tree starts
 # at its test mux. Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks.
 # The tree's nets get no non-default rule, since timing repair after the tree stops on one (ODB-0445).
+# The builder adds no dummy loads, since the branch balancing below evens out the arrivals
+# and the dummies would switch with the clock for nothing.
 clock_tree_synthesis \
   -root_buf                      $cts_root_buffer \
   -buf_list                      $cts_buffers \
+  -tree_buf                      $cts_tree_buffer \
+  -sink_clustering_buffer        $cts_sink_buffer \
   -sink_clustering_enable \
   -sink_clustering_size          $cts_cluster_size \
   -sink_clustering_max_diameter  $cts_cluster_diameter \
   -distance_between_buffers      $cts_buffer_distance \
   -balance_levels \
   -apply_ndr                     none \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 report_cts -out_file [stage_report cts cts.rpt]

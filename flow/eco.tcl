@@ -184,6 +184,41 @@ close $out
 puts "eco: $count weak drivers buffered"
 
 # ----------------------------------------------------------------------------
+# Weak clock buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder gives each cluster of sinks an sg13g2_buf_4 and each wire segment an
+# sg13g2_buf_8, and a cluster of clock gates and SRAMs spans hundreds of um. Such buffers reach
+# slews of 0.28 ns on the routed tree and make the branches below them the latest ones, past the
+# insertion bound. A clock buffer whose output slew passes 0.15 ns at the slow corner takes the
+# next size, ahead of the trim, which then balances the branches again.
+set clock_slew_ns     0.15
+set clock_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+set out [open [stage_report eco clock_sizing.rpt] w]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set index  [lsearch -exact $clock_sizes $master]
+  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+    continue
+  }
+  set slew [get_property [get_pins $name/X] slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_ns} {
+    continue
+  }
+  replace_cell [get_cells $name] [lindex $clock_sizes [expr {$index + 1}]]
+  puts $out [format "%-64s %-14s to %-14s slew %6.3f" $name $master [lindex $clock_sizes [expr {$index + 1}]] $slew]
+  incr count
+}
+close $out
+puts "eco: $count clock buffers sized up"
+
+# ----------------------------------------------------------------------------
 # Clock branch trim
 # ----------------------------------------------------------------------------
 
@@ -192,9 +227,12 @@ puts "eco: $count weak drivers buffered"
 # ahead of each branch are resized here, one step at a time, until the branch mean lies within
 # the window around the target. The target stays 0.2 ns under the specification's insertion
 # bound of 3.5 ns, which leaves the spread inside a branch and the rerouted cells their margin.
+# A branch of a few hundred sinks spreads by up to 0.3 ns, so a branch whose latest sink passes
+# 3.45 ns also steps down, as far as the window's lower edge allows.
 set trim_target_ns    3.30
 set trim_above_ns     0.08
 set trim_below_ns     0.20
+set trim_latest_ns    3.45
 set trim_sizes        {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 proc branch_delay_cells {kind root} {
@@ -217,6 +255,14 @@ proc branch_delay_cells {kind root} {
   return $cells
 }
 
+proc pins_latest {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 proc pins_mean {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -226,7 +272,7 @@ proc pins_mean {pins} {
 }
 
 proc trim_branches {clock file} {
-  global clock_branch trim_target_ns trim_above_ns trim_below_ns trim_sizes
+  global clock_branch trim_target_ns trim_above_ns trim_below_ns trim_latest_ns trim_sizes
   set high [expr {$trim_target_ns + $trim_above_ns}]
   set low  [expr {$trim_target_ns - $trim_below_ns}]
   set out  [open $file w]
@@ -239,8 +285,9 @@ proc trim_branches {clock file} {
       set iterm [lindex $sink 0]
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    set mean [pins_mean $pins]
-    if {$mean > $high} {
+    set mean   [pins_mean $pins]
+    set latest [pins_latest $pins]
+    if {$mean > $high || $latest > $trim_latest_ns} {
       set step -1
     } elseif {$mean < $low} {
       set step 1
@@ -248,12 +295,13 @@ proc trim_branches {clock file} {
       continue
     }
     set start  $mean
+    set first  $latest
     set cells  [branch_delay_cells $kind $root]
     set before [lmap cell $cells {[$cell getMaster] getName}]
 
     # A step that would carry the mean past the far side of the window is taken back
     set moved 1
-    while {$moved && ($step < 0 ? $mean > $high : $mean < $low)} {
+    while {$moved && ($step < 0 ? ($mean > $high || $latest > $trim_latest_ns) : $mean < $low)} {
       set moved 0
       foreach cell $cells {
         set master [[$cell getMaster] getName]
@@ -268,16 +316,17 @@ proc trim_branches {clock file} {
           replace_cell [get_cells [$cell getName]] $master
           continue
         }
-        set mean  $now
-        set moved 1
+        set mean   $now
+        set latest [pins_latest $pins]
+        set moved  1
         incr swaps
-        if {$step < 0 ? $mean <= $high : $mean >= $low} {
+        if {$step < 0 ? ($mean <= $high && $latest <= $trim_latest_ns) : $mean >= $low} {
           break
         }
       }
     }
-    puts $out [format "%-5s %-72s sinks %5d mean %6.3f to %6.3f  %s to %s" $kind $root [llength $pins] \
-      $start $mean $before [lmap cell $cells {[$cell getMaster] getName}]]
+    puts $out [format "%-5s %-72s sinks %5d mean %6.3f to %6.3f  latest %6.3f to %6.3f  %s to %s" $kind $root \
+      [llength $pins] $start $mean $first $latest $before [lmap cell $cells {[$cell getMaster] getName}]]
   }
   puts $out "$swaps cells resized"
   close $out
