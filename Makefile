@@ -33,6 +33,7 @@ HOLD_DB       := $(BUILD)/hold/hold.odb
 GRT_DB        := $(BUILD)/grt/grt.odb
 ROUTE_DB      := $(BUILD)/route/route.odb
 ECO_DB        := $(BUILD)/eco/eco.odb
+ECO_SHIFT_DB  := $(BUILD)/eco_shift/eco_shift.odb
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
 # Stages after placement read their own settings, which leaves the placed database alone
@@ -45,7 +46,7 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco gds \
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco eco-shift gds \
         check-floorplan picture layout-picture clean bench mutants model early check-placed ci signoff
 
 all: place
@@ -64,6 +65,7 @@ shift-hold:   $(HOLD_DB)
 global-route: $(GRT_DB)
 route:        $(ROUTE_DB)
 eco:          $(ECO_DB)
+eco-shift:    $(ECO_SHIFT_DB)
 gds:          $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
@@ -143,6 +145,10 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/timing.tcl flow/clock_balance.tcl $(BAC
 	$(call openroad_stage,eco)
 	@cat $(@D)/reports/timing.rpt
 
+$(ECO_SHIFT_DB): $(ECO_DB) flow/eco_shift.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc
+	$(call openroad_stage,eco_shift)
+	@cat $(@D)/reports/timing.rpt
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -154,7 +160,7 @@ UNFILLED    := $(BUILD)/final/$(DESIGN)_unfilled.gds
 
 # The kit's fill script finds little room between routed wires and leaves Activ and GatPoly
 # unfilled, so an own fill in tiles gives the density rules their minimums
-$(FINAL_GDS): $(ECO_DB) flow/gds.tcl flow/gds.py flow/fill.py $(BACKEND)
+$(FINAL_GDS): $(ECO_SHIFT_DB) flow/gds.tcl flow/gds.py flow/fill.py $(BACKEND)
 	$(call openroad_stage,gds)
 	$(KLAYOUT) -r flow/gds.py -rd build=$(abspath $(BUILD)) > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	$(KLAYOUT) -r flow/fill.py -rd input=$(abspath $(UNFILLED)) -rd output=$(abspath $@) \
@@ -213,4 +219,4 @@ include flow/checks.mk
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
 	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt \
-	       $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/checks
+	       $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/final $(BUILD)/checks

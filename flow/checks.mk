@@ -5,7 +5,7 @@
 
 # Inputs of the checks. A damaged copy given on the command line replaces any of them.
 CHECK_DB    ?= $(BUILD)/final/$(DESIGN).odb
-CHECK_SPEF  ?= $(BUILD)/eco/eco.spef
+CHECK_SPEF  ?= $(BUILD)/eco_shift/eco_shift.spef
 CHECK_RTL   ?= rtl
 CHECK_SDC   ?= $(SDC)
 CHECKS      ?= $(BUILD)/checks
