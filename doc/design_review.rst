@@ -126,8 +126,8 @@ that covers it. The status column gives the result of those runs.
      - Pad registers, the DIR and NXT monitor, pointer synchronizers and timers sit on small
        ungated branches, and the rest is gated by direction and activity.
      - test=idle and test=workload (idle ratio), clock report of every gate
-     - open: run 20 measures 70.5% on standard-cell power. The gated branches stop, but the core
-       trunk ahead of the gates and its balancing cells (9.6 mW) switch in idle as at full load
+     - open: run 22 measures 68.3% on standard-cell power. The tree's power fell by half in both
+       runs, but the flops' own clock power in idle (5.1 mW) is already 28% of full load
 
 The budgets that the review recomputed and found closing were the ULPI output path, ULPI input
 setup and hold, the SRAM read path, SRAM hold buffering, core clock insertion, pad pitch and static

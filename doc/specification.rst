@@ -437,11 +437,12 @@ input. The pad registers, the DIR and NXT monitor, the pointer synchronizers and
 timers sit on small ungated branches. Everything else is gated high in its tree. In each
 ``ulpi_port`` receive framing is gated by DIR and transmit logic by a non-empty TX FIFO or a transmit
 in progress. The FIFO storage arrays, the crossbar paths and each hub controller, translator and
-cache are gated on activity. With only SOFs moving, the gated branches stop. The core trunk ahead
-of the gates and the branch balancing cells (section 8.7) keep switching, and run 20 measures the
-idle standard-cell power at 70.5% of full load, against the limit of the Interface Specification,
-section 10. Meeting that limit needs the gates at the root of the tree, each with a trunk of its
-own.
+cache are gated on activity. With only SOFs moving, most gated branches stop. The core trunk
+ahead of the gates and the branch balancing cells (section 8.7) keep switching, and so do the
+flops behind the gates that the enables hold open in idle. Run 22 measures the idle standard-cell
+power at 68.3% of full load, against the limit of the Interface Specification, section 10. The
+flops' own clock power in the idle window is already 28% of the full-load figure, so meeting the
+limit needs more of the gates closed in idle, which no change of the tree alone achieves.
 
 7.2 Resets
 ----------
@@ -640,17 +641,29 @@ The SRAM clock pins carry a larger load than a flop and sit at the ends of the c
 are balanced as their own group of leaves. Each ULPI tree (pad, mux and two or three levels) comes
 to about 1.1 ns, well inside the insertion limit and within the hold bound of section 8.4.
 
+The tree is built from ``sg13g2_buf_8`` wire segments every 200 um and an ``sg13g2_buf_4`` at
+each cluster of eight sinks, without dummy loads. Left to choose, the builder had taken
+``sg13g2_buf_16`` throughout, for 3% of the core area and 16.4 of the 25.7 mW of standard-cell
+power at full load (run 20).
+
 The tree builder balances each clock gate's subtree alone and takes the gate as one sink of the
 root tree, which left the branches of run 13 1.2 ns apart. The flow therefore delays every early
 branch, a gate's subtree or the sinks of one leaf buffer, with delay cells ahead of its root until
 its mean arrival meets the latest branch's. This brings the core skew inside its limit and puts the
 insertion at the latest branch's. The balancing sets its target on placement estimates, and the
 routed clock wires move the late branches further out. The repair on the routed database
-therefore trims the branch delay cells again on the extracted tree. Each branch whose mean arrival
-lies outside 3.30 ns, from 0.20 ns below to 0.08 ns above, has its delay cells changed one size at
-a time until it lies inside. Read at the slow corner with sign-off's capacitance scaling (section
-8.9), runs 19 and 20 give 3.437 ns of insertion and 0.388 ns of skew. The clock gates keep their early
-clock, so their enable paths lose the branch delay that their subtrees gain, about 1.3 ns.
+therefore first sizes up each clock buffer whose output slew passes 0.15 ns, since the leaf
+buffers of the clusters of clock gates and SRAMs drive wires hundreds of um long. It then trims the
+branch delay cells again on the extracted tree. Each branch whose mean arrival lies outside
+3.30 ns, from 0.20 ns below to 0.08 ns above, or whose latest sink passes 3.45 ns, has its delay
+cells changed one size at a time until it lies inside. Read at the slow corner with sign-off's
+capacitance scaling (section 8.9), run 22 gives 3.438 ns of insertion and 0.593 ns of skew. The
+clock gates keep their early clock, so their enable paths lose the branch delay that their
+subtrees gain, about 1.3 ns.
+
+The sized buffers also carry the core clock to the test muxes, which moves the ULPI domains'
+launch in shift mode. A stage after the repair therefore repairs shift mode hold once more on the
+routed chip, with the shift constraints in a session of its own.
 
 8.8 Power grid and IR drop
 --------------------------

@@ -28,7 +28,7 @@ array set corner_cap_scale {slow 1.12 typ 1.00 fast 0.88}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Left to choose, the builder took sg13g2_buf_16 for all of its 2,158 buffers, 96,000 um2 of
+# Left to choose, the builder took sg13g2_buf_16 for all of its 2,120 buffers, 96,000 um2 of
 # cells that switch at 115 MHz. Wire segments get sg13g2_buf_8 every 200 um and leaf clusters of
 # 8 sinks an sg13g2_buf_4, which run 22 found faster to the latest sink than the old tree.
 set cts_root_buffer       sg13g2_buf_8

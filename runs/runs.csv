@@ -32,3 +32,9 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 20,20_setup_margin_and_idle_measure.rst,57370,37861,7905,sign-off (complete),-2.9225,,0.032,0,0,1011787,56.7,SIGNOFF OPEN 26 passed; core setup +0.091; only ULPI data inputs miss; standard-cell idle ratio 0.705
 21,21_die_for_final_utilization.rst,,37861,7905,grt,-0.775,-31.339,-0.097,0,not routed,,,die 3291 x 2057 sized for 52% final; placed at 46.6%; run 20's netlist; THREADS=6
 21,21_die_for_final_utilization.rst,59171,37861,7905,sign-off (complete),-2.9297,,-0.028,0,0,1025635,52.6,SIGNOFF FAIL on TM2.c global density; shift hold -0.028 at a synchronizer; core setup +0.027; not kept
+22,22_clock_tree_buffers.rst,,37861,7905,cts,-0.378,-0.453,0.028,not routed,not routed,937662,54.4,buf_8 segments every 200 um and buf_4 leaves without dummy loads (trial e of six); from run 20's placement
+22,22_clock_tree_buffers.rst,,37861,7905,global route,-0.587,-37.482,-0.134,0,not routed,,,global-route parasitics
+22,22_clock_tree_buffers.rst,,37861,7905,route,-0.609,-1.516,-0.046,0,0,,,extracted at sign-off's RC corners
+22,22_clock_tree_buffers.rst,,37861,7905,eco,0.004,0.000,0.016,0,0,946473,54.7,22a: trim as run 20; core insertion 3.535 over its bound; not kept
+22,22_clock_tree_buffers.rst,,37861,7905,eco,0.041,0.000,0.001,0,0,948318,54.8,22b: 25 weak clock buffers sized up; insertion 3.427; sign-off found shift hold -0.020 and was stopped
+22,22_clock_tree_buffers.rst,56450,37861,7905,sign-off (complete),-3.1149,,0.018,0,0,949334,54.8,shift mode hold stage after the repair; SIGNOFF OPEN 26 passed; core setup +0.041; insertion 3.438 skew 0.593; power 53.069 mW; idle ratio 0.683

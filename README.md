@@ -8,9 +8,9 @@ owner's address to the device's own one. The chip is one flat level with a pad r
 11 single-port SRAMs and about 38,000 logic cells, clocked at 115 MHz in the core and at 60 MHz at
 each of the five ULPI ports.
 
-![Routed chip, run 20](runs/layout_small.png)
+![Routed chip, run 22](runs/layout_small.png)
 
-The design is **not signed off**. The complete sign-off run on the routed, filled chip (run 20)
+The design is **not signed off**. The complete sign-off run on the routed, filled chip (run 22)
 ends SIGNOFF OPEN: 26 checks pass, and slack, electrical and routing stay open on the pending
 list. Every clock meets setup and hold except the ULPI data inputs, for the board driver reason in
 section 2. Section 2 lists what is open. The RTL is frozen at commit 3b463ca.
@@ -19,35 +19,37 @@ section 2. Section 2 lists what is open. The RTL is frozen at commit 3b463ca.
 
 The table gives each target of the specification against the latest measured figure and the run
 that made it. Bench figures come from the sign-off tool's bench check on the RTL. Flow figures come
-from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Runs 15 to 21 were built
+from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Runs 15 to 22 were built
 from the frozen RTL. Run 20 built every stage from synthesis to the filled GDS with `make gds` in
-an empty build folder, with the flow of commit 580a486, and ran `make signoff` on it.
+an empty build folder, with the flow of commit 580a486. Run 22 rebuilt the stages from scan
+stitching on with the flow of commit f931316, whose tree, repair and shift mode hold stage
+changed, and ran `make signoff` on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 580a486 (run 20) |
-| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 580a486 (run 20) |
-| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 580a486 (run 20) |
-| Bench run time, twelve runs | under 40 s | 20.5 s run one after another, 46 s for the bench check with its simulator build | bench of this commit, measured after run 21 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | mutant check on the bench of commit b56fe4c |
-| Coverage | 90% of lines and branches | 95.7% lines, 93.0% branches | coverage check on the bench of this commit, after run 21 |
+| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench test=workload, commit 4100d0f (run 22) |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns in RTL, pad delays not included | bench test=latency, commit 4100d0f (run 22) |
+| Handover, owner change to connected | at most 2 microframes | 1 | bench handover runs, commit 4100d0f (run 22) |
+| Bench run time, twelve runs | under 40 s | 22.1 s run one after another at a load of 7, 103 s for the bench check with its simulator build at 4 threads | bench of commit 4100d0f, measured during run 22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | mutant check of run 22, bench of commit 4100d0f |
+| Coverage | 90% of lines and branches | 95.8% lines, 93.1% branches | coverage check on the bench of commit 4100d0f (run 22) |
 | Size | about 30,000 cells | 37,861 logic cells at FIFO_DEPTH 16; 33,470 at 8, where the bench fails (review F1) | synthesis, run 15 |
-| Core utilization | 52% | 52.3% placed, 56.7% final | run 20 |
+| Core utilization | 52% | 52.3% placed, 54.8% final | runs 20 and 22 |
 | Setup, clk_core, slow corner, placed | within 0.43 ns | -0.062 ns | runs 15, 19 and 20 |
 | Setup, ULPI, slow corner, placed | within 0.83 ns | -4.427 ns with the board driver's delay into 10 pF | run 15 |
 | Setup, shift mode, slow corner, placed | within 2.0 ns | +7.180 ns on the stitched placement of run 15, ideal clocks | run 17 |
-| Setup, clk_core, final | met | +0.091 ns at the maximum RC corner | run 20 |
-| Setup, ULPI data inputs, final | met | -2.922 ns with the board driver's delay into 10 pF, +6.331 ns with the specification's 1 ns board edge | run 20 |
-| Hold, final | met | +0.032 ns over both modes | run 20 |
-| Core clock skew | 0.6 ns or less | 0.388 ns at the maximum RC corner | run 20 |
-| ULPI clock skew | 0.5 ns or less | 0.238 to 0.462 ns | run 20 |
-| Clock insertion from the pad | 3.5 ns or less | 3.437 ns core, 2.131 ns ULPI, at the maximum RC corner | run 20 |
-| Hold buffers | under 8% of cell area | 1.84% | run 20 |
-| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 20 |
-| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 60.7 mW over the whole workload run, 25.7 mW of it in standard cells and 35.0 mW in pads | run 20 |
-| Idle power, standard cells | at most 15% of full load | 18.1 mW over the idle window, 70.5% of full load | run 20 |
-| Static IR drop per core rail | 3% or less | 1.38% on the worse rail | run 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open items in signoff/pending | run 20 |
+| Setup, clk_core, final | met | +0.041 ns at the maximum RC corner | run 22 |
+| Setup, ULPI data inputs, final | met | -3.115 ns with the board driver's delay into 10 pF, +6.138 ns with the specification's 1 ns board edge | run 22 |
+| Hold, final | met | +0.018 ns over both modes | run 22 |
+| Core clock skew | 0.6 ns or less | 0.593 ns at the maximum RC corner | run 22 |
+| ULPI clock skew | 0.5 ns or less | 0.347 to 0.481 ns | run 22 |
+| Clock insertion from the pad | 3.5 ns or less | 3.438 ns core, 2.001 ns ULPI, at the maximum RC corner | run 22 |
+| Hold buffers | under 8% of cell area | 1.93% | run 22 |
+| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 22 |
+| Full-load power, workload activity, typical corner | (figure for the idle ratio) | 53.1 mW over the whole workload run, 18.0 mW of it in standard cells and 35.0 mW in pads | run 22 |
+| Idle power, standard cells | at most 15% of full load | 12.3 mW over the idle window, 68.3% of full load | run 22 |
+| Static IR drop per core rail | 3% or less | 0.96% on the worse rail | run 22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open items in signoff/pending | run 22 |
 
 ## 2. Status
 
@@ -56,24 +58,22 @@ models of the handover protocol (`make model`); the whole RTL at full size, froz
 testbench with its reference model, whose twelve runs all pass and catch both mutant draws above
 their bars; the constraints of both modes; the flow from RTL through scan stitching, a balanced
 clock tree, routing and a repair on the routed database to a GDS with seal ring and own fill; the
-complete sign-off run in both modes at every corner (run 20); the project's own checks (scan
-flush, four-state reset, clock report, area, ULPI inputs at the board edge, idle power).
+complete sign-off run in both modes at every corner (run 22); the project's own checks (scan
+flush, four-state reset, clock report, area, ULPI inputs at the board edge, idle power), of which
+all but idle power pass.
 
 Open, each with its figure in signoff/pending:
 
-- The ULPI data inputs miss setup by 2.9 ns and their ports exceed the board driver's capacitance
+- The ULPI data inputs miss setup by 3.1 ns and their ports exceed the board driver's capacitance
   limit. The configuration drives every input from an `sg13g2_buf_8`, which on the bidirectional
   data pins also charges the specification's 10 pF board load after the 9.0 ns input delay that
   already holds it. The own check ulpi-inputs times the same paths with the 1 ns board edge of the
-  specification's input budget and passes with 6.331 ns to spare.
-- Idle standard-cell power is 70.5% of full load against 15%. Logic takes under 1 mW even in the
-  workload, so both figures are ruled by the clock network, and the core clock trunk ahead of the
-  104 gates with its balancing cells (9.6 mW) switches at 115 MHz in both. Only gates at the root
-  of the tree, each with its own trunk, could remove that share. This change of the clock plan was
-  not made.
-- Utilization counts 56.7% of the core at the end against the 52% of the specification's
-  floorplan, which the placement meets (52.3%). A die sized for 52% at the end (run 21) placed at
-  46.6%, outside the floorplan check's 3 points, and was not kept.
+  specification's input budget and passes with 6.138 ns to spare.
+- Idle standard-cell power is 68.3% of full load against 15%. Logic takes under 1 mW even in the
+  workload, so both figures are ruled by the clock network. Run 22 halved the tree's power, but it
+  fell in both runs. The flops' own clock power in the idle window (5.1 mW) is already 28% of the
+  full-load figure, so the gates that the RTL leaves open in idle would have to close, which is a
+  change of the frozen RTL. Gates at the root of the tree were not tried either.
 - The routing check's top-layer rule counts the chip pins on the kit's bond pads in TopMetal2.
   This is a row marked `tool:`, and the floorplan check's layer setting stands in for it.
 - The design needs `FIFO_DEPTH` of 16 or more, where the requirements accept 8 to 32. The repeat
@@ -115,7 +115,7 @@ other targets are below.
 | `make bench` | the sign-off tool's design, bench and coverage checks on the RTL |
 | `make mutants` | the sign-off tool's mutant check of the bench |
 | `make place` | synthesis, floorplan, pads, macros, scan replacement, power grid, placement and repair |
-| `make gds` | scan stitching, clock trees with branch balancing, shift mode hold repair, global and detailed route, repair on the routed database, GDS with seal ring and fill |
+| `make gds` | scan stitching, clock trees with branch balancing, shift mode hold repair, global and detailed route, repair on the routed database in functional and then in shift mode, GDS with seal ring and fill |
 | `make signoff` | the complete sign-off run on the GDS, then `make own-checks` |
 | `make own-checks` | scan flush, four-state reset, clock report, area, ULPI inputs at the board edge and idle power |
 | `make shift-timing` | shift mode timing of the stitched placement, before the clock tree |
@@ -126,8 +126,9 @@ All results go to build/. THREADS (default 8) sets the thread count of every Ope
 sign-off call.
 
 Run 20 ran `make gds THREADS=8` from an empty build folder, and synthesis and placement gave the
-figures of runs 15 and 19 again. `make signoff THREADS=8` then made its sign-off run, which writes
-its figures to runs/signoff.csv, and the own checks.
+figures of runs 15 and 19 again. Run 22 ran `make gds THREADS=8` from run 20's placement, and
+`make signoff THREADS=8` then made its sign-off run, which writes its figures to runs/signoff.csv,
+and the own checks.
 
 ## 4. Own checks
 
@@ -136,19 +137,19 @@ specification asks and the command does not judge. Each was seen to fail on a da
 runs/16_complete_signoff.rst records, and the idle power check again in its present form, as the
 run 20 record says.
 
-| Check | What it judges | Result, run 20 |
+| Check | What it judges | Result, run 22 |
 |---|---|---|
 | scan-shift | each of the four chains flushes two patterns from ulpi_d1_data to ulpi_d2_data on the final netlist | pass, 1,977, 1,976, 1,976 and 1,976 flops |
 | four-state | no control output of the RTL is unknown after reset, in Icarus | pass, 88 outputs |
-| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.437 ns and skew 0.388 ns at the slow corner |
-| area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 1.84% |
-| ulpi-inputs | the ULPI data inputs with the 1 ns board edge in place of the board driver | pass, +6.331 ns setup, +0.420 ns hold |
-| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's | fail, 0.705 of full load |
+| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.438 ns and skew 0.593 ns at the slow corner |
+| area-report | hold buffer area under 8% of cell area, utilization at most 55% | pass, utilization 54.8%; hold buffers 1.93% |
+| ulpi-inputs | the ULPI data inputs with the 1 ns board edge in place of the board driver | pass, +6.138 ns setup, +0.519 ns hold |
+| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's | fail, 0.683 of full load |
 
 ## 5. Mutant survivors
 
 The mutant check on the present bench catches 28 of 30 mutants drawn over all modules and 16 of 20
-in control logic. The same bench passes the gate-level simulation of run 20's final netlist
+in control logic. The same bench passes the gate-level simulation of run 22's final netlist
 (gatesim, 24 of 24 items). Two survivors of run 20, 22 and 92, are caught by checks added to test=errors:
 an overflowed bulk IN must reach host A aborted and unacknowledged, and a SETUP with a bad CRC16
 after a completed SET_ADDRESS must not move the device. Survivor 104 of the same draw is caught by
