@@ -222,6 +222,219 @@ close $out
 puts "eco: $count SRAM outputs buffered"
 
 # ----------------------------------------------------------------------------
+# Clock gates with late enables
+# ----------------------------------------------------------------------------
+
+# A gate's delay cells hang below it, in a chain from its output, and the others stand ahead
+# of the branch's root. The route stage's diodes hang on some of those nets too and are passed
+# over. Counted as loads, they hid the delay cell below u_split_tracker_a.u_mem_gate, whose
+# branch then set the trim's target at 3.839 ns.
+proc branch_delay_cells {kind root} {
+  global antenna_diode
+  set inst  [[ord::get_db_block] findInst $root]
+  set cells {}
+  if {$kind eq "gate"} {
+    set net [[$inst findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isInputSignal] && [[[$net_iterm getInst] getMaster] getName] ne $antenna_diode} {
+          lappend loads [$net_iterm getInst]
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] != 1 || ![string match clock_balance_* [$load getName]] ||
+          [string match clock_balance_drive_* [$load getName]]} {
+        break
+      }
+      lappend cells $load
+      set net [[$load findITerm X] getNet]
+    }
+    return $cells
+  }
+  set input [$inst findITerm A]
+  while {$input ne "NULL"} {
+    set driver [driver_of $input]
+    if {$driver eq "NULL" || ![string match clock_balance_* [$driver getName]] ||
+        [string match clock_balance_drive_* [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set input [$driver findITerm A]
+  }
+  return $cells
+}
+
+# A bank gate takes its clock next to the root, about 1.7 ns ahead of the flops that launch
+# its enable, and the crossbar's output gates decode their enables through over 6 ns of logic.
+# Run 29 ended with -0.291 ns at one such gate after every sizing repair. Where an enable
+# misses setup by more than 0.5 ns here, the largest delay cell below the gate moves ahead of
+# its clock pin. The gate then takes its clock later by that cell's delay, while its branch
+# keeps its arrival but for the sg13g2_buf_1 left in the cell's place, which the trim below
+# takes up. All cells are inserted before the first resize, since insert_buffer stops with
+# EST-0104 after replace_cell.
+set late_enable_ns   -0.5
+set delay_cell_order {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+set out [open [stage_report eco gate_delays.rpt] w]
+set moves {}
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name  [$inst getName]
+  set slack [get_property [get_pins $name/GATE] slack_max]
+  if {$slack eq "" || $slack == "INF" || $slack >= $late_enable_ns} {
+    continue
+  }
+  set largest ""
+  set rank    0
+  foreach cell [branch_delay_cells gate $name] {
+    set index [lsearch -exact $delay_cell_order [[$cell getMaster] getName]]
+    if {$index > $rank} {
+      set largest $cell
+      set rank    $index
+    }
+  }
+  if {$largest eq ""} {
+    puts $out [format "%-72s slack %7.3f  no delay cell to move" $name $slack]
+    continue
+  }
+  lappend moves [list $inst $largest]
+  puts $out [format "%-72s slack %7.3f  %s moves ahead of CLK" $name $slack [[$largest getMaster] getName]]
+}
+
+set count 0
+foreach move $moves {
+  lassign $move inst cell
+  lassign [$inst getLocation] x y
+  set delay_name clock_gate_delay_[incr count]
+  insert_buffer -buffer_cell [[$cell getMaster] getName] -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $delay_name -net_name ${delay_name}_net
+}
+foreach move $moves {
+  replace_cell [get_cells [[lindex $move 1] getName]] sg13g2_buf_1
+}
+close $out
+puts "eco: $count clock gate delay cells moved ahead of the gate"
+
+# ----------------------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------------------
+
+# The core clock's far ungated group holds 13 sinks, lockup latches and microframe timer bits
+# spread over 1.3 mm, and the tree builder gives them two buffers. Run 29's sign-off found
+# nine of their clock pins at up to 186.9 ps of slew at the typical corner, against 150 ps.
+# Each far sink with a slow clock edge moves to a copy of its driver placed beside it and fed
+# from the driver's own input, so that the sinks keep their depth in the tree while the long
+# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy.
+set far_sink_slew_ns  0.20
+set far_sink_um       600
+set far_group_um      300
+
+proc manhattan_um {a b} {
+  expr {[ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]}
+}
+
+set out [open [stage_report eco far_sinks.rpt] w]
+set count 0
+foreach driver [$block getInsts] {
+  if {![string match clkbuf_* [$driver getName]] || [$driver findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set origin [list $x $y]
+  set sinks  {}
+  set loads  0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      continue
+    }
+    incr loads
+    set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    set spot [[$iterm getInst] getLocation]
+    set far  [manhattan_um $origin $spot]
+    if {$slew ne "" && $slew > $far_sink_slew_ns && $far > $far_sink_um} {
+      lappend sinks [list $iterm $spot $far $slew]
+    }
+  }
+  if {[llength $sinks] == 0 || [llength $sinks] >= $loads} {
+    continue
+  }
+
+  set groups {}
+  foreach sink [lsort -real -decreasing -index 2 $sinks] {
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[manhattan_um [lindex $group 0 1] [lindex $sink 1]] <= $far_group_um} {
+        lset groups $index [linsert $group end $sink]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $sink]
+    }
+  }
+
+  set input [[$driver findITerm A] getNet]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1 0]
+      incr sum_y [lindex $sink 1 1]
+    }
+    set name  clkbuf_far_[incr count]
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set wire_net [odb::dbNet_create $block ${name}_net]
+    $wire_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $wire_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $wire_net
+      puts $out [format "%-24s %-48s from %-48s %6.0f um slew %6.3f" $name \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$driver getName] [lindex $sink 2] [lindex $sink 3]]
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+
+    # The route stage's diodes beside a moved sink go with it
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+        continue
+      }
+      set spot [[$iterm getInst] getLocation]
+      foreach sink $group {
+        if {[manhattan_um [lindex $sink 1] $spot] <= $far_group_um} {
+          $iterm disconnect
+          $iterm connect $wire_net
+          break
+        }
+      }
+    }
+  }
+
+  # The driver's routed wire still reaches the sinks that left it
+  foreach changed [list $net $input] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+}
+close $out
+puts "eco: $count far clock sink groups on a driver of their own"
+
+# ----------------------------------------------------------------------------
 # Weak clock buffers
 # ----------------------------------------------------------------------------
 
@@ -285,47 +498,7 @@ set trim_target_ns    3.30
 set trim_above_ns     0.08
 set trim_below_ns     0.20
 set trim_latest_ns    3.45
-set trim_sizes        {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-
-# A gate's delay cells hang below it, in a chain from its output, and the others stand ahead
-# of the branch's root. The route stage's diodes hang on some of those nets too and are passed
-# over. Counted as loads, they hid the delay cell below u_split_tracker_a.u_mem_gate, whose
-# branch then set the trim's target at 3.839 ns.
-proc branch_delay_cells {kind root} {
-  global antenna_diode
-  set inst  [[ord::get_db_block] findInst $root]
-  set cells {}
-  if {$kind eq "gate"} {
-    set net [[$inst findITerm GCLK] getNet]
-    while {$net ne "NULL"} {
-      set loads {}
-      foreach net_iterm [$net getITerms] {
-        if {[$net_iterm isInputSignal] && [[[$net_iterm getInst] getMaster] getName] ne $antenna_diode} {
-          lappend loads [$net_iterm getInst]
-        }
-      }
-      set load [lindex $loads 0]
-      if {[llength $loads] != 1 || ![string match clock_balance_* [$load getName]] ||
-          [string match clock_balance_drive_* [$load getName]]} {
-        break
-      }
-      lappend cells $load
-      set net [[$load findITerm X] getNet]
-    }
-    return $cells
-  }
-  set input [$inst findITerm A]
-  while {$input ne "NULL"} {
-    set driver [driver_of $input]
-    if {$driver eq "NULL" || ![string match clock_balance_* [$driver getName]] ||
-        [string match clock_balance_drive_* [$driver getName]]} {
-      break
-    }
-    lappend cells $driver
-    set input [$driver findITerm A]
-  }
-  return $cells
-}
+set trim_sizes        $delay_cell_order
 
 proc pins_latest {pins} {
   set latest 0.0
@@ -443,6 +616,7 @@ set eco_hold_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -verbose
 set_case_analysis 0 [get_ports scan_en]
+puts "eco: [place_sram_hold_buffers $snapshot] hold buffers moved beside their SRAM pins"
 legalize_changed $snapshot
 puts "eco: [destroy_changed_wires $snapshot] cells new, resized or moved"
 

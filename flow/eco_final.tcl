@@ -55,6 +55,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $final_hold_margin -max_utilization $max_utilization -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+puts "eco_final: [place_sram_hold_buffers $snapshot] hold buffers moved beside their SRAM pins"
 legalize_changed $snapshot
 puts "eco_final: [destroy_changed_wires $snapshot] cells new, resized or moved"
 

@@ -38,8 +38,12 @@ read_corner_spef $build/route/route.spef
 timing_summary [stage_report eco_shift timing_before.rpt]
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_shift hold_paths_before.rpt]
 
-set shift_hold_margin 0.05
+# The margin covers the step from the estimates of the repaired nets to their extraction after
+# this stage's route. Run 29 repaired with 0.05 ns, and a crossing into port d3's link then
+# read -0.012 ns on the extraction, which the final repair does not see in the functional mode.
+set shift_hold_margin 0.10
 repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization -verbose
+puts "eco_shift: [place_sram_hold_buffers $snapshot] hold buffers moved beside their SRAM pins"
 legalize_changed $snapshot
 puts "eco_shift: [destroy_changed_wires $snapshot] cells new, resized or moved"
 

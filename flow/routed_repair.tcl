@@ -61,3 +61,60 @@ proc destroy_changed_wires {snapshot} {
   }
   return $changed
 }
+
+# A hold buffer goes in beside the driver, and one ahead of an SRAM input then drives the
+# whole route to the macro. Run 29's final repair put an sg13g2_buf_1 230 um from u_split_a's
+# A_REN, which arrived with 0.791 ns of slew against the macro's 0.595 ns. Each new buffer that
+# drives an SRAM input moves to 30 um from the pin, on the side of its own driver.
+proc place_sram_hold_buffers {snapshot} {
+  set block [ord::get_db_block]
+  set near  [ord::microns_to_dbu 30]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [$macro getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set buffer ""
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || [dict exists $snapshot [$buffer getName]] || ![string match hold* [$buffer getName]]} {
+        continue
+      }
+      set source [driver_location [$buffer findITerm A]]
+      if {$source eq ""} {
+        continue
+      }
+      lassign [$pin getAvgXY] found pin_x pin_y
+      lassign $source source_x source_y
+      set span [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
+      if {$span <= $near} {
+        continue
+      }
+      set x [expr {$pin_x + ($source_x - $pin_x) * $near / $span}]
+      set y [expr {$pin_y + ($source_y - $pin_y) * $near / $span}]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc driver_location {input} {
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  return ""
+}
