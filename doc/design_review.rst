@@ -247,10 +247,17 @@ status column gives the fix that followed or what stays open.
        switches with the split still held.
      - The split tracker counts the dones owed at a drop and discards exactly those
        (Fujisawa-HUB Specification, section 6.4).
-     - directed test in test=handover_splits
-     - fixed in commit 3d923ea, found by reading. A later reading of the run finds no split on
-       the bus at the drop, so the test does not reach the case. Open as a test gap, not checked
-       in simulation
+     - none. test=handover_splits runs a handover with splits queued, but none on the bus at
+       the drop
+     - fixed in commit 3d923ea, found by reading. Not reached in simulation, and not reachable
+       with a low-speed function that answers within 8 bytes. Every split that the releasing host
+       holds was accepted before the acknowledgement, and the four slots run one after another.
+       An interrupt IN answered 128 us after its token took 193.0 us from the token's TXCMD to
+       the ACK at the ULPI d3 pads, measured once with a probe in test=translator that the bench
+       does not keep, and about 4 us more at the edge of the window. The last slot therefore ends
+       about 790 us after the acknowledgement, before the eighth boundary at 875 us or later. Only
+       a device answer longer than 8 bytes keeps a split on the bus at the drop, since the
+       translator's receive state has no time limit. Open, with no directed test
    * - F5
      - medium
      - A low-speed port receives an SOF token at low speed once per millisecond, where USB 2.0

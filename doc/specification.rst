@@ -1571,11 +1571,13 @@ buffers. Its reroute followed, no later stage timed the functional constraints, 
      - Step
    * - Functional repair
      - On the route stage's extraction, buffers the weak drivers of long nets and the SRAM outputs,
-       sizes the clock buffers, trims the branch delay cells, repairs setup by sizing and hold by
-       buffers, and takes the wires off every net of a changed cell. It does not route.
+       moves a delay cell ahead of each gate whose enable is far late, gives far clock sinks a
+       copy of their driver, sizes the clock buffers, trims the branch delay cells, repairs setup
+       by sizing and hold by buffers, and takes the wires off every net of a changed cell. It does
+       not route.
    * - Shift repair
-     - In a session of its own with the shift constraints, repairs hold on that placement, then
-       routes the nets of both repairs in one pass.
+     - In a session of its own with the shift constraints, repairs hold with a margin of 0.10 ns
+       on that placement, then routes the nets of both repairs in one pass.
    * - Final repair
      - On the shift repair's extraction, repairs the functional setup by sizing and hold by
        buffers once more and routes the nets that it changed.
@@ -1593,6 +1595,27 @@ the route stage hangs on those nets. Up to run 28 a diode ended the walk, so the
 The always-on tree is then the trunk to the bank, the bank's own fanout and the two ungated
 trees. The gate clock arrives about 1.5 ns before the sinks below it, so the enable paths to the
 bank lose that much, and timing repair holds them.
+
+Sizing cannot hold every such enable. The crossbar's upstream output gates decode theirs through
+over 6 ns of logic, and run 29 signed off one of them at -0.291 ns. The functional repair
+therefore reads each gate's enable slack on the route stage's extraction, and where it is below
+-0.5 ns, moves the largest delay cell below the gate ahead of its clock pin and leaves an
+``sg13g2_buf_1`` in its place. The gate takes its clock later by that cell's delay, its branch
+keeps its arrival but for the small buffer, and the trim takes up the rest. The moved cell runs in
+idle.
+
+The far ungated driver and the release counts of several root gates have sinks up to 1.3 mm from
+their driver, and run 29 signed off nine such clock pins at up to 186.9 ps of slew at the typical
+corner, against 150 ps. The functional repair gives each sink whose edge passes 0.20 ns at the
+slow corner and that lies over 600 um from its driver a copy of that driver beside it, fed from
+the driver's own input. Sinks within 300 um of each other share a copy, and the diodes beside them
+move with them. The sinks keep their depth in the tree, and the long wire now ends at the copy's
+input.
+
+A hold buffer goes in beside its driver, so one ahead of an SRAM input drives the whole route to
+the macro. Run 29's final repair left ``u_split_a``'s A_REN at 0.791 ns of slew behind such a
+buffer 230 um away. Each repair stage moves a new hold buffer that drives an SRAM input to 30 um
+from the pin, on its driver's side, before it legalizes.
 
 The sized buffers also carry the core clock to the test muxes, which moves the ULPI domains'
 launch in shift mode, and the shift repair above answers that.

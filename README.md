@@ -117,8 +117,10 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   (runs/26_extra_bench_bad_input.rst), and the gate request delay of up to two ULPI cycles for a
   hub-built answer is never exercised by a run.
 - The assertion of a domain reset into the root gates' enables is not timed (design review, D3).
-- test=handover_splits puts no split on the bus at the drop, so design review row F4's directed
-  test does not reach its case (found by reading, section 5).
+- No run reaches design review row F4's case, a low-speed split on the bus at the drop. It needs a
+  device answer longer than 8 bytes (section 5).
+- The translator's receive state has no time limit, so a low-speed device that babbles holds its
+  port's split slots. The specification does not state an outcome for it.
 - Seven mutants survive the bench (section 5).
 - The bench's twelve runs take 43 s together, against 40 s.
 
@@ -195,14 +197,17 @@ reason.
 | 3 | tt_answer_sender.sv:182, `reserved_q != 2'd0` stuck at 0 in `busy` | none. Every word fetched for a packet is popped with its last body byte before SEND_END, so `reserved_q` is 0 whenever the sender is idle |
 | 14 | xbar_down_path.sv:249, `tt_entry[9:8] == TAG_DATA` stuck at 1 in `inject_address` | none. The port engine follows every token PID with its two token bytes, so the entry after an accepted token PID is always its address byte |
 | 17 | root_clock_gate.sv:44, bit 2 of the release count of ub's crossbar root gate stuck at 0 | none. The count wraps from 3 to 0 and never reaches 4, so the gate stays open and only adds edges, since no flop below a gate changes while wake and busy are low |
-| 94 | tt_slot_table.sv:337, a split dropped while on the bus goes to FREE without its done report | none that a run can reach. It needs a releasing host's split on the bus at its eighth boundary after the acknowledgement, at least 750 us later, while a low-speed device's three transactions at most end within about 705 us |
+| 94 | tt_slot_table.sv:337, a split dropped while on the bus goes to FREE without its done report | none that a run can reach. It needs a releasing host's split on the bus at its eighth boundary after the acknowledgement, at least 875 us later, while the four slots of a low-speed function that answers within 8 bytes end within about 790 us (design review, F4) |
 | 96 | ulpi_port.sv:283, `~ulpi_rst_n` stuck at 1 in the ULPI synchronizer gate's enable | none that the specification rules out. The gate follows the ULPI root gate, and a hub-built packet can leave up to two ULPI cycles sooner, which the Specification, section 7.2.4, allows |
 | 109 | ulpi_link.sv:502, the S_CHIRP_COMMAND case match inverted for `chirp_count` | none. The count is cleared by the NXT of the Function Control write that starts every port reset. Only DIR rising in the middle of a chirp would show it, which the interface does not define and the PHY model never does |
 | 111 | ulpi_link.sv:590, link `ready` of port d1 stuck at 1 | none. `link_ready` is read only together with high speed, which resets with `ready` and is set only by a chirp after the start-up writes |
 
 The reading behind survivor 94 also finds that test=handover_splits puts no split on the bus at
-the drop, so the directed test of design review row F4 does not reach the case that it names.
-This was found by reading the run and was not checked in simulation.
+the drop, so the directed test of design review row F4 does not reach the case that it names. A
+probe in test=translator, not kept in the bench, measured 193.0 us from a low-speed interrupt IN's
+TXCMD to its ACK with the answer 128 us after the token. With four slots run one after another,
+the case cannot be reached unless a device answers with more than 8 bytes, so row F4 stays open
+with no directed test.
 
 ## 6. Release 1.0
 
