@@ -170,6 +170,35 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "di
   lappend weak_drivers [list $net $cell $master $slew [get_property $driver slack_max]]
 }
 
+# A bank gate's enable crosses from its unit to the bank beside the root, and the gate's
+# setup rises with the slew at GATE. Run 29 signed off -0.291 ns at a crossbar output gate
+# whose sg13g2_nor2_2 drove that route at 0.563 ns of slew and took 0.311 ns of setup. Each
+# enable whose driver passes 0.3 ns of slew with under 0.3 ns of slack gets the same buffer at
+# its driver.
+set enable_slew_ns  0.3
+set enable_slack_ns 0.3
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_pin [get_pins [$inst getName]/GATE]
+  set slack    [get_property $gate_pin slack_max]
+  set net      [get_nets -of_objects $gate_pin]
+  set driver   [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$slack eq "" || $slack >= $enable_slack_ns || [llength $driver] != 1 ||
+      [get_full_name $net] in $weak_nets} {
+    continue
+  }
+  set slew   [get_property $driver slew_max]
+  set cell   [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {$slew eq "" || $slew < $enable_slew_ns || $master in {sg13g2_buf_8 sg13g2_buf_16}} {
+    continue
+  }
+  lappend weak_nets [get_full_name $net]
+  lappend weak_drivers [list $net $cell $master $slew $slack]
+}
+
 set out [open [stage_report eco weak_drivers.rpt] w]
 set count 0
 foreach item $weak_drivers {
@@ -269,10 +298,11 @@ proc branch_delay_cells {kind root} {
 # its enable, and the crossbar's output gates decode their enables through over 6 ns of logic.
 # Run 29 ended with -0.291 ns at one such gate after every sizing repair. Where an enable
 # misses setup by more than 0.5 ns here, the largest delay cell below the gate moves ahead of
-# its clock pin. The gate then takes its clock later by that cell's delay, while its branch
-# keeps its arrival but for the sg13g2_buf_1 left in the cell's place, which the trim below
-# takes up. All cells are inserted before the first resize, since insert_buffer stops with
-# EST-0104 after replace_cell.
+# its clock pin. The gate then takes its clock later by that cell's delay, and its branch keeps
+# its arrival. A trial that left an sg13g2_buf_1 in the cell's place put that branch 0.47 ns
+# later, past the insertion bound, so the cell leaves the chain, and its copy takes its legal
+# place in the bank. All cells are inserted before the first resize, since insert_buffer stops
+# with EST-0104 after replace_cell.
 set late_enable_ns   -0.5
 set delay_cell_order {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -307,14 +337,33 @@ foreach inst [$block getInsts] {
 set count 0
 foreach move $moves {
   lassign $move inst cell
-  lassign [$inst getLocation] x y
+  lassign [$cell getLocation] x y
   set delay_name clock_gate_delay_[incr count]
   insert_buffer -buffer_cell [[$cell getMaster] getName] -load_pins [get_pins [$inst getName]/CLK] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name $delay_name -net_name ${delay_name}_net
 }
+
+# The moved cell leaves the chain below the gate, and its loads go to the gate's own net
 foreach move $moves {
-  replace_cell [get_cells [[lindex $move 1] getName]] sg13g2_buf_1
+  set cell   [lindex $move 1]
+  set input  [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach net [list $input $output] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
 }
 close $out
 puts "eco: $count clock gate delay cells moved ahead of the gate"
@@ -433,6 +482,11 @@ foreach driver [$block getInsts] {
 }
 close $out
 puts "eco: $count far clock sink groups on a driver of their own"
+
+# The new cells are legalized here, so that the clock sizing and the trim below read their
+# wires from legal places. A trial placed a moved delay cell at its gate, and the legalization
+# after the repair put it 94 um away in the crowded bank.
+legalize_changed $snapshot
 
 # ----------------------------------------------------------------------------
 # Weak clock buffers
