@@ -57,6 +57,7 @@ GRT_DB        := $(BUILD)/grt/grt.odb
 ROUTE_DB      := $(BUILD)/route/route.odb
 ECO_DB        := $(BUILD)/eco/eco.odb
 ECO_SHIFT_DB  := $(BUILD)/eco_shift/eco_shift.odb
+ECO_FUNC_DB   := $(BUILD)/eco_func/eco_func.odb
 ECO_FINAL_DB  := $(BUILD)/eco_final/eco_final.odb
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
@@ -70,7 +71,7 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco eco-shift eco-final final-timing gds \
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco eco-shift eco-func eco-final final-timing gds \
         check-floorplan picture layout-picture clean bench mutants model early check-placed clock-power ci signoff
 
 all: place
@@ -90,6 +91,7 @@ global-route: $(GRT_DB)
 route:        $(ROUTE_DB)
 eco:          $(ECO_DB)
 eco-shift:    $(ECO_SHIFT_DB)
+eco-func:     $(ECO_FUNC_DB)
 eco-final:    $(ECO_FINAL_DB)
 gds:          $(FINAL_GDS)
 
@@ -174,7 +176,11 @@ $(ECO_SHIFT_DB): $(ECO_DB) $(call stamp,eco_shift,eco,flow/eco_shift.tcl flow/ro
 	$(call openroad_stage,eco_shift)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_FINAL_DB): $(ECO_SHIFT_DB) $(call stamp,eco_final,eco_shift,flow/eco_final.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) $(SDC))
+$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) $(SDC))
+	$(call openroad_stage,eco_func)
+	@cat $(@D)/reports/timing.rpt
+
+$(ECO_FINAL_DB): $(ECO_FUNC_DB) $(call stamp,eco_final,eco_func,flow/eco_final.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
 	$(call openroad_stage,eco_final)
 	@cat $(@D)/reports/timing.rpt
 
@@ -264,5 +270,5 @@ include flow/views.mk
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
 	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt \
-	       $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_final $(BUILD)/final $(BUILD)/checks \
+	       $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_func $(BUILD)/eco_final $(BUILD)/final $(BUILD)/checks \
 	       $(BUILD)/views $(BUILD)/views_damaged $(STAMPS)

@@ -1557,7 +1557,7 @@ tree is built as follows.
      - As above, with the target lowered to the latest branch that has no delay cells where that
        lies under 3.30 ns.
 
-Three repair stages follow the route, and the table gives their order. None of them moves a cell
+Four repair stages follow the route, and the table gives their order. None of them moves a cell
 that it did not change, since each legalizes its new and resized cells with every other cell
 locked. In run 28 the shift repair legalized with every cell free and moved 2,676 cells to place 10
 buffers. Its reroute followed, no later stage timed the functional constraints, and sign-off read
@@ -1578,15 +1578,19 @@ buffers. Its reroute followed, no later stage timed the functional constraints, 
    * - Shift repair
      - In a session of its own with the shift constraints, repairs hold with a margin of 0.10 ns
        on that placement, then routes the nets of both repairs in one pass.
-   * - Final repair
+   * - Functional final repair
      - On the shift repair's extraction, repairs the functional setup by sizing and hold by
        buffers once more and routes the nets that it changed.
+   * - Shift final repair
+     - On the functional final repair's extraction, in a session with the shift constraints,
+       repairs hold once more with a margin of 0.05 ns and routes the nets that it changed.
 
-Each route is a full global route with the layer adjustments of the global route stage, which
-goes on with a few overflowing edges, and a detailed route of only the nets without wires. The
-incremental global route that the repairs used up to run 25 spent 80 minutes around the dense
-bank in runs 26 and 27 and stopped with GRT-0232 in run 26. A last step times both modes, one
-session each, on the final repair's extraction.
+The shift repair's route is a full global route with the layer adjustments of the global route
+stage, which goes on with a few overflowing edges, and a detailed route of only the nets without
+wires. The incremental global route that the repairs used up to run 25 spent 80 minutes around
+the dense bank in runs 26 and 27 and stopped with GRT-0232 in run 26, so only the two final
+repairs, with their few changed nets, route incrementally. A last step times both modes, one
+session each, on the shift final repair's extraction.
 
 The trim walks down the chain of delay cells below each gate and passes over the diodes that
 the route stage hangs on those nets. Up to run 28 a diode ended the walk, so the branch below

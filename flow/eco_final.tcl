@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_final.tcl
-# Last functional repair on the routed chip
+# Last shift mode hold repair on the routed chip
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -8,29 +8,30 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
 
-# The first repair reads the route stage's extraction and estimates the nets that it changes,
-# and the route of both repairs moves those nets again. In a trial of the two repairs on the
-# routed chip, that route left -0.681 ns of setup on a gate enable path into the bank and
-# -0.046 ns of hold into an SRAM's write enable. This stage repairs the functional
-# constraints once more on the shift repair's extraction, by sizing and hold buffers only, and
-# routes the changed nets again.
-open_stage eco_shift
+# The shift repair meets hold on estimates of the nets that its own route then lays out, and the
+# functional repair after it reads the functional constraints alone. In a trial with a shift
+# margin of 0.10 ns, two crossings into port d3's link still read -0.004 ns in shift mode on the
+# last extraction. This stage repairs shift hold once more on the functional repair's extraction
+# and routes the few nets that it changes.
+read_libraries
+read_db $build/eco_func/eco_func.odb
 set block [ord::get_db_block]
+read_sdc $root/constraints/shift.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
 
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Hold repair
 # ----------------------------------------------------------------------------
 
 set snapshot [placement_snapshot]
 remove_fillers
 
-# The shift repair's database holds global routes, and the sizing moves of repair_timing then
-# stop the session with signal 11 in the global router's dirty-net callback unless the router
-# follows the changes incrementally
+# As in the functional repair, the database holds global routes, which the router must follow
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
@@ -38,23 +39,12 @@ global_route -start_incremental -allow_congestion
 
 set_corner_rc
 estimate_parasitics -placement
-read_corner_spef $build/eco_shift/eco_shift.spef
+read_corner_spef $build/eco_func/eco_func.spef
 timing_summary [stage_report eco_final timing_before.rpt]
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_final hold_paths_before.rpt]
 
-# As in the first repair, the board-driven ULPI data inputs stay out of the setup repair, and
-# rebuffering stops on a routed database (RSZ-0074), so setup is repaired by sizing alone
-set final_setup_margin 0.10
-set board_driven       [get_ports ulpi_*_data*]
-set_false_path -setup -from $board_driven
-repair_timing -setup -setup_margin $final_setup_margin -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-unset_path_exceptions -setup -from $board_driven
-
-# The scan enable is released, so that shift paths keep their hold repair too
-set final_hold_margin 0.05
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $final_hold_margin -max_utilization $max_utilization -verbose
-set_case_analysis 0 [get_ports scan_en]
-
+set final_shift_margin 0.05
+repair_timing -hold -hold_margin $final_shift_margin -max_utilization $max_utilization -verbose
 puts "eco_final: [place_sram_hold_buffers $snapshot] hold buffers moved beside their SRAM pins"
 legalize_changed $snapshot
 puts "eco_final: [destroy_changed_wires $snapshot] cells new, resized or moved"
@@ -63,8 +53,6 @@ puts "eco_final: [destroy_changed_wires $snapshot] cells new, resized or moved"
 # Route
 # ----------------------------------------------------------------------------
 
-# The changes are few, so the incremental route takes only their nets, and the detailed route
-# only the nets without wires
 global_route -end_incremental -allow_congestion -congestion_report_file [stage_report eco_final congestion.rpt]
 
 filler_placement $filler_cells
@@ -92,4 +80,5 @@ extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/eco_final/eco_final.spef
 read_corner_spef $build/eco_final/eco_final.spef
 timing_summary [stage_report eco_final timing.rpt]
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_final hold_paths.rpt]
 report_design_area > [stage_report eco_final area.rpt]

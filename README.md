@@ -140,7 +140,7 @@ other targets are below.
 | `make bench` | the sign-off tool's design, bench and coverage checks on the RTL |
 | `make mutants` | the sign-off tool's mutant check of the bench |
 | `make place` | synthesis, floorplan, pads, macros, scan replacement, power grid, placement and repair |
-| `make gds` | scan stitching, clock trees with branch balancing, shift mode hold repair, global and detailed route, the functional, shift and final repairs on the routed database, both modes timed on the last extraction, GDS with seal ring and fill |
+| `make gds` | scan stitching, clock trees with branch balancing, shift mode hold repair, global and detailed route, the functional, shift and two final repairs on the routed database, both modes timed on the last extraction, GDS with seal ring and fill |
 | `make signoff` | the complete sign-off run on the GDS, then `make views` and the own checks into build/signoff/full_checks |
 | `make views` | the hand-off views into build/views with a manifest of sizes and hashes, each read back once |
 | `make pad-list` | doc/pad_list.rst, the 82 pads in bond order, from the final database |
