@@ -53,3 +53,4 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 28,28_final_rebuild.rst,57687,39466,8182,sign-off (complete),-15.056,,-0.638,88,0,1022908,57.1,shift repair resumed twice (a85c38c and 115a7a6); SIGNOFF FAIL 24 passed, clocks failed, slack electrical routing open; 175 pins over slew; power 52.159 mW
 29,29_repair_stages_rebuild.rst,,39466,8182,eco_final,-0.291,-0.291,0.018,0,0,,57,make signoff from an empty build of 8fbf92d taking 2862710 and 4af9ec3 before its repair stages; legalization with unchanged cells locked; one route for the functional and shift repairs; trim past diodes; final repair by sizing; core 3.124 latest 0.575 skew
 29,29_repair_stages_rebuild.rst,57687,39466,8182,sign-off (complete),-0.291,-0.291,-0.006,0,0,1005495,56.5,SIGNOFF OPEN 24 passed; slack 1 setup endpoint and 1 shift hold endpoint; clocks 9 pins at 186.9 ps; electrical ULPI pads and A_REN of u_split_a; power 51.988 mW; IR 0.86%
+30,30_gate_delays_final_shift.rst,57687,39466,8182,sign-off (complete),0.027,0,0.051,0,0,1010904,56.7,make signoff from an empty build of d5d71c4 taking 5dbd4d8 e9cc1e5 94d9cfb before its repair stages; SIGNOFF FAIL 24 passed on stale pending rows (slack and clocks pass in full); same database with pending updated: SIGNOFF OPEN 26 passed, routing (tool row) and electrical (ULPI pad load) open; core clock 3.134 / 0.571; power 52.079 mW; IR 0.86%

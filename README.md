@@ -8,56 +8,49 @@ owner's address to the device's own one. The chip is one flat level with a pad r
 11 single-port SRAMs and about 39,000 logic cells, clocked at 115 MHz in the core and at 60 MHz at
 each of the five ULPI ports.
 
-![Routed chip, run 29](runs/layout_small.png)
+![Routed chip, run 30](runs/layout_small.png)
 
-The design is **not signed off**. Release 1.0 (section 6) is the routed, filled chip of run 25,
-built with one `make signoff` from an empty build folder of a clean checkout. Its sign-off run
-ended SIGNOFF FAIL with 26 checks passed, and SIGNOFF OPEN with 27 passed once the electrical row
-was listed. It meets setup and hold in both modes at every corner, and misses the idle power
-ratio (0.333), the clock tree's limits and utilization by 0.8 points.
-
-Run 29 is the latest complete run, from an empty build folder of a fresh clone (commit 8fbf92d,
-taking commits 2862710 and 4af9ec3 in its repair stages). It carries the third idle attempt and
-the crossbar fix that the answer time check asked for, and its repair stages no longer move the
-routes of cells that they did not change. Its sign-off run ended SIGNOFF OPEN with 24 checks
-passed. It misses setup by 0.291 ns on one gate enable path and shift mode hold by 0.006 ns on one
-crossing, nine clock pins pass 150 ps of slew, and one SRAM input passes its slew limit. It is not
-released, since release 1.0 meets timing. Section 2 lists what is open.
+The design is **not signed off**. Release 1.0 (section 6) is the routed, filled chip of run 30,
+built with one `make signoff` from an empty build folder of a fresh clone. Its sign-off run, with
+the pending list in step, ends SIGNOFF OPEN with 26 checks passed. It meets setup and hold in
+both modes at every corner and every clock tree limit. Open are the ULPI data pad load against
+the kit's 10 pF tables (electrical), the top-layer rule's `tool:` row (routing), the idle power
+ratio (0.166 against 0.15, after three attempts) and utilization (56.7% against 55%). Section 2
+lists them with their causes.
 
 ## 1. Targets and results
 
 The table gives each target of the specification against the latest measured figure and the run
 that made it. Bench figures come from the sign-off tool's bench check on the RTL. Flow figures come
-from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Run 25 was built from
-commit ad7d0cc with `make signoff THREADS=8` on a fresh clone, and run 29 in the same way from
-commit 8fbf92d (runs/29_repair_stages_rebuild.rst).
+from the runs recorded in [runs/](runs/), whose table is runs/runs.csv. Run 30 was built with
+`make signoff THREADS=8` on a fresh clone begun at commit d5d71c4, which took commits 5dbd4d8,
+e9cc1e5 and 94d9cfb before its repair stages (runs/30_gate_delays_final_shift.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench of run 29 |
-| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns on the RTL; 181.8 ns down and 180.0 ns up at the pads with the slow-corner delays of the routed chip | bench of run 29; pad latency check of run 29 |
+| Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | bench of run 30 |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns on the RTL; 182.1 ns down and 180.1 ns up at the pads with the slow-corner delays of the routed chip | bench of run 30; pad latency check of run 30 |
 | Answer time of hub-built packets at ua and ub | at most 14 ULPI cycles | 11 | bench check of commit 36b3156, 10 in test=domain_reset with commit 63b43b5 |
-| Handover, owner change to connected | at most 2 microframes | 2 | bench of run 29 |
+| Handover, owner change to connected | at most 2 microframes | 2 | bench of run 30 |
 | Bench run time, twelve runs | under 40 s | 43 s together, with four threads beside a flow run | bench check of commit 8fbf92d |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off run of run 29 |
-| Coverage | 90% of lines and branches | 95.7% lines, 93.8% branches | bench of run 29 |
-| Size | about 30,000 cells (corrected plan about 38,000) | 39,466 logic cells at FIFO_DEPTH 16 | synthesis, run 29 |
-| Die | at most 6,450,000 um2 | 3194 by 1997 um, 6,378,418 um2 | run 29 |
-| Core utilization | 52%, at most 55% | 55.8% in run 25; 56.5% in run 29 | run 25, run 29 |
-| Setup, final, both modes | met | +0.070 ns in run 25; -0.291 ns at one endpoint in run 29 | run 25, run 29 |
-| Hold, final, both modes | met | +0.030 ns in run 25; -0.006 ns at one endpoint in shift mode in run 29, +0.018 ns in func | run 25, run 29 |
-| ULPI data inputs, final | met | met in the slack check, with the PHY's edge of 2.5 and 1.2 ns | run 25, run 29 |
-| Core clock skew | 0.6 ns or less | 0.878 ns in run 25; 0.575 ns in run 29, own clock report at the slow corner | run 25, run 29 |
-| ULPI clock skew | 0.5 ns or less | 0.551 to 0.593 ns in run 25; 0.162 to 0.245 ns in run 29 | run 25, run 29 |
-| Clock insertion from the pad | 3.5 ns or less | 3.681 ns core in run 25; 3.124 ns core and 1.884 ns ULPI in run 29 | run 25, run 29 |
-| Hold buffers | under 8% of cell area | 1.61% in run 25; 2.99% in run 29 | run 25, run 29 |
-| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 25, run 29 |
-| Full-load power, typical corner | (figure for the idle ratio) | 52.889 mW in run 25; 51.988 mW in run 29 | run 25, run 29 |
-| Idle power, standard cells | at most 15% of full load | 33.3% at typical and 33.8% at slow in run 25; 16.3% at typical (2.534 of 15.530 mW) and 16.6% at slow (2.099 of 12.668 mW) in run 29 | run 25, run 29 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off run of run 30 |
+| Coverage | 90% of lines and branches | 95.7% lines, 93.8% branches | bench of run 30 |
+| Size | about 30,000 cells (corrected plan about 38,000) | 39,466 logic cells at FIFO_DEPTH 16 | synthesis, run 30 |
+| Die | at most 6,450,000 um2 | 3194 by 1997 um, 6,378,418 um2 | run 30 |
+| Core utilization | 52%, at most 55% | 56.7% | run 30 |
+| Setup, final, both modes | met | +0.027 ns | run 30 |
+| Hold, final, both modes | met | +0.051 ns | run 30 |
+| ULPI data inputs, final | met | met in the slack check, with the PHY's edge of 2.5 and 1.2 ns | run 30 |
+| Core clock skew | 0.6 ns or less | 0.571 ns, own clock report at the slow corner | run 30 |
+| ULPI clock skew | 0.5 ns or less | 0.161 to 0.246 ns | run 30 |
+| Clock insertion from the pad | 3.5 ns or less | 3.134 ns core and 1.946 ns ULPI | run 30 |
+| Hold buffers | under 8% of cell area | 3.49% | run 30 |
+| Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | run 30 |
+| Full-load power, typical corner | (figure for the idle ratio) | 52.079 mW | run 30 |
+| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | run 30 |
 | Clock cells above the gates, typical, tree stage | (always-on budget of 1.0 mW) | 1.781 mW, 2.769 mW in run 26 | run 28, whose tree run 29 repeats |
-| Static IR drop per core rail | 3% or less | 0.87% in run 25; 0.86% in run 29 | run 25, run 29 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, electrical failed unlisted; SIGNOFF OPEN, 27 passed, with the electrical row listed | run 25 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; slack, clocks, electrical and routing open | run 29 |
+| Static IR drop per core rail | 3% or less | 0.86% | run 30 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; routing (`tool:` row) and electrical (ULPI pad load) open, with the pending list in step | run 30 |
 
 ## 2. Status
 
@@ -67,7 +60,14 @@ RTL at full size, with every unit below a root clock gate; the top-level testben
 reference model and answer time check, whose twelve runs and five extra runs all pass and catch
 both mutant draws above their bars; the constraints of both modes; the flow from RTL to a GDS with
 seal ring and own fill; the hand-off views (`make views`); complete sign-off runs from an empty
-build folder (run 25 and run 29, section 1); the project's own checks.
+build folder (runs 25, 29 and 30, section 1); the project's own checks.
+
+Changed in run 30, each asked for by a miss of run 29: the two crossbar upstream output gates,
+whose enables missed setup by over 0.5 ns, take their largest branch delay cell ahead of their
+clock pin; late gate enables get a strong buffer at their driver; far clock sinks get a copy of
+their driver beside them; hold buffers into SRAM inputs sit beside the pin; and a shift final
+repair ends the repair chain (runs/30_gate_delays_final_shift.rst). Setup, hold, clock slew and
+the A_REN slew now pass.
 
 Changed since run 25, each asked for by a failing check or a finding, with what now covers it:
 
@@ -93,24 +93,13 @@ Changed since run 25, each asked for by a failing check or a finding, with what 
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- Run 29 misses setup by 0.291 ns at the slow corner on one endpoint, the enable path from
-  `u_descriptor_cache2.owner_reg` into the bank gate of `u_repeat_xbar.g_up_path[1]`'s output
-  stage, whose clock arrives about 1.7 ns before the launching flop. The repair on the routed
-  database can only size cells, since rebuffering stops there (RSZ-0074). Shift mode misses hold by
-  0.006 ns at the fast corner on one crossing into port d3's link, which only shift mode times
-  (slack).
-- Nine clock pins pass 150 ps of slew at the typical corner, up to 186.9 ps, all on one net of the
-  far ungated tree, whose `sg13g2_buf_16` drives 0.37 pF across the die (clocks).
 - The 40 ULPI data pad pins see the 10 pF board load and their own 0.36 to 0.39 pF, past the 10 pF
-  that the kit's bidirectional pad cells' delay tables reach at every strength. One SRAM input,
-  `u_split_a.u_macro/A_REN`, has 0.791 ns of slew against 0.595 ns after the final route
-  (electrical).
-- Idle power is 16.3% of full load at typical and 16.6% at slow in run 29, against 15% (run 25: 33.3% and 33.8%). This is the third attempt. The clock cells above the
+  that the kit's bidirectional pad cells' delay tables reach at every strength (electrical).
+- Idle power is 16.6% of full load at typical and 16.9% at slow in run 30 (run 29: 16.3% and 16.6%), against 15% (run 25: 33.3% and 33.8%). This is the third attempt. The clock cells above the
   gates still draw 1.781 mW at the tree stage against a budget of 1.0 mW for all always-on power.
-- The clock tree of release 1.0 misses its limits at 3.681 ns of insertion and 0.878 ns of core skew. Run 29 meets them all, at 3.124 ns and 0.575 ns.
-- Utilization is 55.8% in run 25 and 56.5% in run 29 against at most 55%, on the fixed die of the freeze.
+- Utilization is 56.7% in run 30 against at most 55%, on the fixed die of the freeze (run 25: 55.8%).
 - The routing check's top-layer rule counts the chip pins on the bond pads in TopMetal2, again
-  with signoff 1.6d in run 29. This is a `tool:` row, and the own check route-layers stands in.
+  with signoff 1.6d in runs 29 and 30. This is a `tool:` row, and the own check route-layers stands in.
 - The size is 39,466 logic cells at FIFO_DEPTH 16, against the corrected plan of about 38,000.
 - The extra bench runs are judged by the coverage and mutant checks only, since the sign-off
   command's bench check takes design.json's twelve runs. Four RTL faults pass all of them
@@ -162,7 +151,12 @@ then run on the same folder with `make views` and `make own-checks CHECKS=build/
 Run 29 ran the same command on a fresh clone of commit 8fbf92d, which took commits 2862710 and
 4af9ec3 before its repair stages, with make started again each time. Its sign-off run ended SIGNOFF
 OPEN with exit 0, and make went on through the views and the own checks, which end with exit 2 for
-the idle power and utilization misses.
+the idle power and utilization misses. Run 30 ran it on a fresh clone begun at commit d5d71c4,
+which took commits 5dbd4d8, e9cc1e5 and 94d9cfb before its repair stages. Its sign-off run ended
+SIGNOFF FAIL with exit 1, since the pending rows for slack and clocks named misses that no longer
+occurred, so the views and own checks ran after it as in run 25. The sign-off command then ran
+again on the same database with the pending list of this commit and ended SIGNOFF OPEN with 26
+checks passed.
 
 ## 4. Own checks
 
@@ -179,12 +173,15 @@ specification asks and the command does not judge. Each was seen to fail on a da
 | idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's, typical and slow corners | fail, 0.333 and 0.338 | fail, 0.163 and 0.166 |
 | pad-latency | repeat latency at the pads within 200 ns, the bench figure plus the slow-corner clock, pad and crossing delays of the final database | pass, 181.5 ns down and 179.3 ns up | pass, 181.8 ns down and 180.0 ns up |
 
-The hand-off views of run 29 were built by the same make and each was read back once. Its clock
-report is runs/29_clock_report.rpt.
+Run 30 passes scan-shift (2,046, 2,046, 2,045 and 2,045 flops), four-state, clock-report (core
+3.134 ns and 0.571 ns, ULPI skews 0.161 to 0.246 ns), route-layers (438,127 segments and 465,188
+vias) and pad-latency (182.1 ns down, 180.1 ns up). It fails area-report at 56.7% with hold
+buffers at 3.49%, and idle-power at 0.166 and 0.169. Its hand-off views were built and each read
+back once, and its clock report is runs/30_clock_report.rpt.
 
 ## 5. Mutant survivors
 
-The mutant check of run 29's sign-off run catches 27 of 30
+The mutant check of run 30's sign-off run, like run 29's, catches 27 of 30
 mutants drawn over all modules and 16 of 20 in control logic. The seven that survive are below,
 each with what it changes. None is proved equivalent, and the effects come from reading the RTL
 and the mutated netlist. The design check forbids a bench that reaches inside the design, and the
@@ -211,16 +208,12 @@ with no directed test.
 
 ## 6. Release 1.0
 
-Release 1.0 is the database of run 25, built from commit ad7d0cc and tagged v1.0. Its sign-off
-verdict is SIGNOFF FAIL with 26 checks passed, for the electrical item above, and SIGNOFF OPEN
-with 27 passed on the same database with the pending list of commit 5fd73e2. The chip is not
-signed off. `make signoff` on a clean checkout of that commit rebuilds it, and `make views` writes
-its hand-off views into build/views with a manifest: the GDS with seal ring and fill, a LEF
-abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply
-pins, SPEF at the three RC corners and the SDC of both modes. The pad list is doc/pad_list.rst and
-the clock report is runs/25_clock_report.rpt, both from that database. The records and documents
-of later commits describe it without changing it.
-
-`make signoff` on a clean checkout of this commit builds run 29's database instead, since its
-stages are those that run 29 ran (commit 4af9ec3), and its hand-off views and clock report
-(runs/29_clock_report.rpt) come from that database. Run 29 is not released.
+Release 1.0 is the database of run 30, tagged v1.0 on the commit that adds its record. No commit
+after 94d9cfb changes a build input, so `make signoff` on a clean checkout of the tag rebuilds
+it. Its sign-off verdict is SIGNOFF OPEN with 26 checks passed, with routing and electrical
+open (section 2). The chip is not signed off. `make views` writes its hand-off views into
+build/views with a manifest: the GDS with seal ring and fill, a LEF abstract, Liberty models at
+the slow, typical and fast corners, the netlist with and without supply pins, SPEF at the three
+RC corners and the SDC of both modes. The pad list is doc/pad_list.rst, which run 30's database
+generates unchanged, and the clock report is runs/30_clock_report.rpt. Runs 25 and 29, the earlier
+complete runs, are recorded in runs/ and are not released.
