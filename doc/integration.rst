@@ -12,11 +12,11 @@ core runs at 115 MHz from a board oscillator and each ULPI port at 60 MHz on the
 PHY. What the chip does at its pins and in its registers is given in the Fujisawa-HUB Interface
 Specification, and how it is built in the Fujisawa-HUB Specification.
 
-Each figure below names the run that made it. Run 25 is the database of release 1.0, and the
-figures of run 24 stand where run 25's were not taken out of its reports. Run 25 ends SIGNOFF FAIL,
-so the chip is not signed off (section 9). Run 29, built later with the crossbar fix, the gate
-bank and the reworked repair stages, ends SIGNOFF OPEN with 24 checks passed and misses setup by
-0.291 ns on one path, so it is not released.
+Each figure below names the run that made it. Run 30 is the database of release 1.0. It meets
+setup and hold in both modes and every clock limit, and its sign-off ends SIGNOFF OPEN with 26
+checks passed, with the ULPI pad load and the top-layer rule open, so the chip is not signed off
+(section 9). Figures of runs 24 and 25 stand where a later run did not change them, since the pad
+ring, power grid and constraints are the same.
 
 2. Package and pads
 ===================
@@ -344,27 +344,14 @@ and routing on the pending list. The open items are below, each with its figure 
    * - ULPI data pad pin load
      - The 10 pF board load and the pad's own pin capacitance pass the 10 pF that the pad cell's
        delay tables reach
-     - 10.39 pF, runs 25 and 29
+     - 10.39 pF, runs 25, 29 and 30
    * - Idle power
-     - Idle standard-cell power is over 15% of full load. In run 25 the clock trunk to the gates and
-       the balancing cells ahead of them stay always on. The gate bank of runs 26 to 29 brings the
-       ratio to 0.163 typical and 0.166 slow in run 29
-     - 0.333 typical, 0.338 slow, run 25
-   * - Core setup and hold of run 29
-     - One bank gate's enable path misses setup at the slow corner, and one crossing into port d3's
-       link misses hold in shift mode at the fast corner, so run 29 is not released
-     - -0.291 ns setup, -0.006 ns hold, run 29
-   * - Clock pin slew of run 29
-     - Nine clock pins of the far ungated tree pass 150 ps at the typical corner
-     - 186.9 ps, run 29
-   * - Clock insertion and skew
-     - The core tree passes 3.5 ns of insertion and 0.6 ns of skew at the slow corner, and the
-       ULPI trees pass 0.5 ns of skew, in release 1.0. Run 29 meets every limit at 3.124 ns and
-       0.575 ns in the core
-     - 3.681 ns, 0.878 ns, 0.551 to 0.593 ns, run 25
+     - Idle standard-cell power is over 15% of full load. The clock trunk to the gate bank, the
+       bank's own fanout and the two ungated trees stay on in idle
+     - 0.166 typical, 0.169 slow, run 30
    * - Utilization
      - Cells and macros cover more of the core than the 55% limit on the fixed die
-     - 55.8%, run 25. 56.5%, run 29
+     - 56.7%, run 30
    * - Routing top layer
      - The routing check counts the chip pins on the bond pads in TopMetal2. The signal wires are
        on Metal1 to Metal5
