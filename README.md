@@ -208,7 +208,7 @@ with no directed test.
 
 ## 6. Release 1.0
 
-Release 1.0 is the database of run 30, tagged v1.0 on the commit that adds its record. No commit
+Release 1.0 is the database of run 30, tagged v1.0 on the commit that brings its documents in step. No commit
 after 94d9cfb changes a build input, so `make signoff` on a clean checkout of the tag rebuilds
 it. Its sign-off verdict is SIGNOFF OPEN with 26 checks passed, with routing and electrical
 open (section 2). The chip is not signed off. `make views` writes its hand-off views into
