@@ -25,12 +25,12 @@ LAYERS_DIR  := $(CHECKS)/route_layers
 DAMAGED_DIR := $(CHECKS)/damaged
 
 .PHONY: own-checks scan-shift four-state clock-report area-report route-layers idle-power \
-        damaged-route-layers pad-latency
+        damaged-route-layers pad-latency pad-load damaged-pad-load
 
 # Every check runs even when an earlier one fails, and the target fails if any did
 own-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k scan-shift four-state clock-report area-report route-layers idle-power \
-	  pad-latency
+	  pad-latency pad-load
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -190,3 +190,35 @@ pad-latency: $(CHECK_DB) $(PAD_SPEF) $(CHECK_SDC) flow/pad_latency.tcl
 	  $(OPENROAD) -log $(PAD_DIR)/pad_latency.log flow/pad_latency.tcl > $(PAD_DIR)/pad_latency.out 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|pad_latency)' $(PAD_DIR)/pad_latency.out; \
 	  grep -q '^pad_latency:' $(PAD_DIR)/pad_latency.out || tail -20 $(PAD_DIR)/pad_latency.out; exit $$status
+
+# ----------------------------------------------------------------------------
+# Bidirectional pad load
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off rule on the pads' table range, which counts a bidirectional pad
+# pin's own input capacitance into the load that the pin drives. One session per corner, all
+# three at once, each on the complete sign-off run's extraction for its corner.
+LOAD_DIR := $(CHECKS)/pad_load
+
+load_session = CHECK_CORNER=$(1) CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SDC=$(abspath $(CHECK_SDC)) \
+  CHECK_SPEF=$(abspath $(FULL_RUN))/parasitics/$(2).spef CHECK_REPORT=$(abspath $(LOAD_DIR))/pad_load_$(1).rpt \
+  $(OPENROAD) -log $(LOAD_DIR)/pad_load_$(1).log flow/pad_load.tcl > $(LOAD_DIR)/pad_load_$(1).out 2>&1
+
+pad-load: $(CHECK_DB) $(CHECK_SDC) flow/pad_load.tcl
+	@mkdir -p $(LOAD_DIR)
+	@rm -f $(LOAD_DIR)/pad_load_*.rpt
+	$(call load_session,slow,slow_1p08V_125C) & slow_session=$$!; \
+	$(call load_session,typ,typ_1p20V_25C) & typ_session=$$!; \
+	$(call load_session,fast,fast_1p32V_m40C); fast=$$?; \
+	wait $$slow_session; slow=$$?; wait $$typ_session; typ=$$?; \
+	for corner in slow typ fast; do \
+	  grep -E '^(pass|FAIL|pad_load)' $(LOAD_DIR)/pad_load_$$corner.out || tail -5 $(LOAD_DIR)/pad_load_$$corner.out; \
+	done; \
+	test $$slow -eq 0 -a $$typ -eq 0 -a $$fast -eq 0
+
+# A copy of the constraints with 0.1 pF more board load on one data pin, on which pad-load must fail:
+#   make damaged-pad-load && make pad-load CHECK_SDC=build/checks/damaged/pad_load.sdc
+damaged-pad-load: $(CHECK_SDC)
+	@mkdir -p $(DAMAGED_DIR)
+	cp $(CHECK_SDC) $(DAMAGED_DIR)/pad_load.sdc
+	echo 'set_load 10.1 [get_ports {ulpi_d1_data[0]}]' >> $(DAMAGED_DIR)/pad_load.sdc

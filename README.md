@@ -133,12 +133,13 @@ other targets are below.
 | `make signoff` | the complete sign-off run on the GDS, then `make views` and the own checks into build/signoff/full_checks |
 | `make views` | the hand-off views into build/views with a manifest of sizes and hashes, each read back once |
 | `make pad-list` | doc/pad_list.rst, the 82 pads in bond order, from the final database |
-| `make own-checks` | scan flush, four-state reset, clock report, area, signal routing layers, idle power at the typical and slow corners and repeat latency at the pads |
+| `make own-checks` | scan flush, four-state reset, clock report, area, signal routing layers, idle power at the typical and slow corners, repeat latency at the pads and the bidirectional pads' board load |
 | `make shift-timing` | shift mode timing of the stitched placement, before the clock tree |
 | `make check-floorplan` | the floorplan and scan targets held against the repaired placement |
 | `make model` | the Murphi models of the handover protocol |
 | `make clock-power` | power of the clock cells above the gates on the tree stage's database, typical corner |
 | `make pad-latency` | repeat latency at the pads, the bench figure plus the slow-corner pad and crossing delays of the final database |
+| `make pad-load` | the board load at each bidirectional pad pin, the timer's load less the pin's own capacitance, against the pad cell's tables at every corner |
 
 All results go to build/. THREADS (default 8) sets the thread count of every OpenROAD and
 sign-off call.
