@@ -25,8 +25,9 @@ estimate_parasitics -placement
 # gates' enable flops among them, get a driver apart from the far ones, whose tree spans the die.
 # On one driver, the 47 far sinks of 160 spread a 32-leaf tree over all of them. The builder
 # skips a net that already holds a buffer of its own list (CTS-0105), so the drivers take a
-# size the list leaves out. They stand 20 um apart, since the builder drops one of two sinks at
-# one location.
+# size the list leaves out. Each drives one buffer of the tree below, and the branch balancing
+# puts its delay cells ahead of it, so the smallest such size serves. They stand 20 um apart,
+# since the builder drops one of two sinks at one location.
 set core_clock_net [[[$block findInst $core_clock_pad] findITerm $core_clock_pad_pin] getNet]
 set bank_x  0
 set bank_y  0
@@ -101,6 +102,123 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 report_cts -out_file [stage_report cts cts.rpt]
+
+# ----------------------------------------------------------------------------
+# Leaves above the gates
+# ----------------------------------------------------------------------------
+
+# The builder clusters sinks within 60 um, which splits the gate bank and the ungated branch
+# beside it into leaves of 3 or 4 sinks, each an sg13g2_buf_8 that switches in idle. Two leaves
+# of one parent become one while their sinks fit the fanout limit, nearest first, and each
+# leaf left takes the bank's leaf size at the centre of its sinks.
+
+# The walk passes through the builder's buffers and any repair buffer on the way, and stops
+# at the branch drivers, which are named clock_*
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match clock_* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set below [tree_leaves [[$inst findITerm X] getNet]]
+    if {[llength $below] > 0} {
+      lappend leaves {*}$below
+    } elseif {[string match clkbuf_* $name]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+proc leaf_sinks {leaf} {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc merge_leaves {net} {
+  global max_fanout bank_leaf_cell
+  set leaves [tree_leaves $net]
+  set parents {}
+  foreach leaf $leaves {
+    dict lappend parents [[[$leaf findITerm A] getNet] getName] $leaf
+  }
+
+  set merged 0
+  dict for {parent siblings} $parents {
+    while {[llength $siblings] > 1} {
+      set leaf     [lindex $siblings 0]
+      set siblings [lrange $siblings 1 end]
+      lassign [$leaf getLocation] x y
+      set nearest  ""
+      set shortest ""
+      foreach other $siblings {
+        if {[llength [leaf_sinks $leaf]] + [llength [leaf_sinks $other]] > $max_fanout} {
+          continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$shortest eq "" || $distance < $shortest} {
+          set nearest  $other
+          set shortest $distance
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+
+      set kept_net [[$leaf findITerm X] getNet]
+      set old_net  [[$nearest findITerm X] getNet]
+      foreach iterm [leaf_sinks $nearest] {
+        $iterm disconnect
+        $iterm connect $kept_net
+      }
+      [$nearest findITerm A] disconnect
+      [$nearest findITerm X] disconnect
+      odb::dbInst_destroy $nearest
+      odb::dbNet_destroy $old_net
+      set siblings [lsearch -all -inline -not -exact $siblings $nearest]
+      incr merged
+    }
+  }
+
+  set leaf_master [[ord::get_db] findMaster $bank_leaf_cell]
+  set leaves [tree_leaves $net]
+  foreach leaf $leaves {
+    set sum_x 0
+    set sum_y 0
+    set sinks [leaf_sinks $leaf]
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $leaf setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $leaf setPlacementStatus PLACED
+    $leaf swapMaster $leaf_master
+  }
+  return [list $merged [llength $leaves]]
+}
+
+# insert_buffer appends a number to the name it is given
+foreach inst [$block getInsts] {
+  if {[string match clock_ungated_near* [$inst getName]]} {
+    set near_driver $inst
+  }
+}
+set bank_tree [merge_leaves $core_clock_net]
+set near_tree [merge_leaves [[$near_driver findITerm X] getNet]]
+puts "bank leaves: [lindex $bank_tree 0] merged, [lindex $bank_tree 1] left"
+puts "near branch leaves: [lindex $near_tree 0] merged, [lindex $near_tree 1] left"
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
