@@ -377,9 +377,11 @@ puts "eco: $count clock gate delay cells moved ahead of the gate"
 # nine of their clock pins at up to 186.9 ps of slew at the typical corner, against 150 ps.
 # Each far sink with a slow clock edge moves to a copy of its driver placed beside it and fed
 # from the driver's own input, so that the sinks keep their depth in the tree while the long
-# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy.
+# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy. Run 32's
+# sign-off found five clock pins at up to 174.8 ps at the typical corner, 282 to 472 um from
+# their drivers with 0.247 to 0.345 ns of slew at the slow corner, so the distance is 250 um.
 set far_sink_slew_ns  0.20
-set far_sink_um       600
+set far_sink_um       250
 set far_group_um      300
 
 proc manhattan_um {a b} {
