@@ -377,9 +377,11 @@ puts "eco: $count clock gate delay cells moved ahead of the gate"
 # nine of their clock pins at up to 186.9 ps of slew at the typical corner, against 150 ps.
 # Each far sink with a slow clock edge moves to a copy of its driver placed beside it and fed
 # from the driver's own input, so that the sinks keep their depth in the tree while the long
-# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy. Run 32's
-# sign-off found five clock pins at up to 174.8 ps at the typical corner, 282 to 472 um from
-# their drivers with 0.247 to 0.345 ns of slew at the slow corner, so the distance is 250 um.
+# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy, and a driver
+# whose every sink is far moves to the first group itself. The tree's own buffers stay on their
+# driver. Run 32's sign-off found five clock pins at up to 174.8 ps at the typical corner, 282
+# to 472 um from their drivers with 0.247 to 0.345 ns of slew at the slow corner, so the
+# distance is 250 um.
 set far_sink_slew_ns  0.20
 set far_sink_um       250
 set far_group_um      300
@@ -407,6 +409,9 @@ foreach driver [$block getInsts] {
       continue
     }
     incr loads
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      continue
+    }
     set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set slew [get_property $pin slew_max]
     set spot [[$iterm getInst] getLocation]
@@ -415,7 +420,7 @@ foreach driver [$block getInsts] {
       lappend sinks [list $iterm $spot $far $slew]
     }
   }
-  if {[llength $sinks] == 0 || [llength $sinks] >= $loads} {
+  if {[llength $sinks] == 0} {
     continue
   }
 
@@ -432,6 +437,24 @@ foreach driver [$block getInsts] {
     }
     if {!$placed} {
       lappend groups [list $sink]
+    }
+  }
+
+  if {[llength $sinks] >= $loads} {
+    set group  [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1 0]
+      incr sum_y [lindex $sink 1 1]
+    }
+    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $driver setPlacementStatus PLACED
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      puts $out [format "%-24s %-48s from %-48s %6.0f um slew %6.3f" "driver moved" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$driver getName] [lindex $sink 2] [lindex $sink 3]]
     }
   }
 
