@@ -1195,76 +1195,103 @@ typical corner, and leakage has its own line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 22 20
+   :widths: 30 10 20 20 20
 
    * - Always-on item
      - Budget at typical, mW
      - Run 24 idle, typical, mW
      - Run 28 tree stage, estimate, mW
+     - Run 30 idle, typical, mW
    * - Core trunk, pad to the root gate bank, about 30 buffers
      - 0.22
      - 2.165 (108 trunk cells, pad to the leaf buffers)
      - 0.594, with the 5 cells shared with the ungated branches
+     - 0.432 (12 trunk cells, pad to the leaf buffers)
    * - Clock pins of the 30 core root gates
      - 0.07
      - 0.163 (104 leaf gates)
      - 0.383, the 112 gate cells of the bank
+     - 0.222 (142 gate cells of every domain)
    * - Five ULPI trunks, pad and test mux to their root gates
      - 0.11
      - 0.545 (5 test muxes, 63 trunk cells)
      - not estimated
+     - 0.131 (20 cells, pad and test mux to the leaf buffers)
    * - Microframe timers, low bits every cycle, high bits enabled by the carry
      - 0.05
      - 0.430 (88 flops, all ungated)
      - in the line below
+     - 0.039 (6 ungated flops)
    * - Reset and release synchronizers, activity synchronizers, DIR and NXT pad registers, the
        other ungated flops of section 7.2.3
      - 0.15
      - 0.125 (22 synchronizer and 15 pad register flops, no activity synchronizers)
      - 0.395, 40 flops and latches and their 8 branch cells
+     - 0.112 (32 synchronizer and pad register flops)
    * - Gate enable flops and their balanced branch
      - 0.20
      - none in run 24
      - 0.410, 30 enable flops and their 18 branch cells
+     - 0.402 (104 other ungated flops and latches, the enable flops among them)
    * - Leakage (slow corner) and margin
      - 0.20
      - 0.012 (leakage at typical, slow corner not measured)
      - not estimated
+     - 0.013 (leakage at typical)
    * - Total A
      - 1.0
      - 3.440
      - 1.781 of the core clock cells above the gates
+     - 1.351
    * - FIFO pointer synchronizers, gated by their activity level
      - 0
      - 0.712 (200 flops)
+     - 0, below their gates
      - 0, below their gates
    * - Other flops and latches on ungated branches
      - 0
      - 3.854 (982 flops and lockup latches)
      - 0
+     - in the enable flop line
    * - Branch balancing cells ahead of the gates
      - 0
      - 2.043 (509 cells)
      - 0, below the gates
+     - 0.075 (34 cells, 32 of them on the ULPI trees)
    * - Leaf buffers ahead of the gates
      - 0
      - 2.409 (276 cells)
      - 0, below the gates
+     - 1.047 (79 cells driving the gates and the ungated sinks)
    * - Cells below the gates and logic, in idle
      - 0
      - 0.025
      - not estimated
+     - 0.124
    * - Idle standard-cell power
      - 1.0
      - 12.485, a ratio of 0.686
      - not measured
+     - 2.598, a ratio of 0.166
 
 The run 28 column gives ``make clock-power`` on run 28's tree stage database, the clock cells that
 the core clock reaches before a gate at typical with placement parasitics and still data. Run 28
 measures 2.594 mW of idle standard-cell power against 15.701 mW at full load at typical, a ratio
-of 0.165, and 0.168 at the slow corner. Run 29 repeats run 28's tree stage and measures 2.534 mW
-against 15.530 mW at typical, a ratio of 0.163, and 2.099 mW against 12.668 mW at the slow
-corner, 0.166. No breakdown by item of either measure has been made.
+of 0.165, and 0.168 at the slow corner. Run 29 repeats run 28's tree stage and measures 0.163 at
+typical and 0.166 at the slow corner.
+
+The run 30 column is section 7 of the power breakdown of run 30, which classes cells by what they
+drive rather than by the budget's items, so the enable flops are not split from the other ungated
+flops, and the leaf buffers that drive the gate bank stand on a line of their own rather than in
+the trunk. Run 30 draws 15.619 mW at full load, so T is 13.021 mW and allows A 2.292 mW, against
+2.598 mW of idle power. At the slow corner it measures 2.151 mW against 12.740 mW, a ratio of
+0.169. The leaf buffers above the gates are the largest item, at 40% of the idle figure. Run 31
+repeats every figure of run 30. Run 32 merges and sizes down those leaves (section 8.7), and its
+tree stage measures 1.257 mW in the clock cells above the gates against 1.781 mW for run 28's tree.
+Complete, run 32 draws 1.990 mW in idle against 14.930 mW at full load, a ratio of 0.133 at
+typical, and 1.654 mW against 12.181 mW at the slow corner, 0.136. Section 7 of its power
+breakdown puts 0.650 mW in the 54 leaf buffers above the gates and 0.221 mW in the core trunk.
+Run 32's tree misses the core skew and clock slew limits, so release 1.0 keeps run 31's tree.
 
 In run 24's idle window every gate was closed but while an SOF passed, at most 0.115% of its
 edges, so almost all of the idle figure is always-on. The largest items are the ungated flops
@@ -1543,7 +1570,14 @@ tree is built as follows.
        bank, one for the sinks within 200 um of it and one for the far ones, 114 and 46 in run 26
        and 58 and 12 in run 27. In run 26 the five ULPI test muxes moved onto a third, and from
        run 27 on they hang below the test clock gate. The builder then runs from the pad to the bank and gives
-       each gate and each driver a tree of its own.
+       each gate and each driver a tree of its own. From run 32 on the two drivers are
+       ``sg13g2_buf_2``, since each drives one buffer and the balancing stands ahead of it.
+   * - Leaves
+     - From run 32 on, the leaves of the tree from the pad to the bank and of the near ungated
+       tree merge in pairs of one parent, nearest first, while their sinks fit the fanout limit
+       of 8, and each leaf left becomes an ``sg13g2_buf_4`` at the centre of its sinks. The
+       builder's 60 um clusters had split the bank into 32 ``sg13g2_buf_8`` leaves of 3 or 4 gates
+       and the near tree into 16, all of which switch in idle.
    * - Gate drivers
      - Each gate in the bank gets an ``sg13g2_buf_8`` beside it, which drives the subtree's root
        across the die in place of the gate cell.
@@ -1634,8 +1668,9 @@ requirements bound. It reads the final database with the extraction of the last 
 scaled as sign-off scales it (section 8.10), and takes the late arrival with the 5% derate of the
 constraints at every edge-triggered register clock pin, from the chip's clock pin. It fails when a
 limit is missed or when an SRAM clock pin or gate has no clock arrival. Run 24 gives a core
-insertion of 3.350 ns and a core skew of 0.582 ns at the slow corner, and run 29 gives 3.124 ns and
-0.575 ns, with the ULPI skews at 0.162 to 0.245 ns, and passes every limit at both corners.
+insertion of 3.350 ns and a core skew of 0.582 ns at the slow corner, and run 30 gives 3.134 ns and
+0.571 ns, with the ULPI skews at 0.161 to 0.246 ns, and passes every limit at both corners. Run
+31 repeats run 30's figures.
 
 The sign-off command records a figure ``clock_skew_ns`` of its own, 1.147 ns in run 24, which it
 does not hold to a limit. It is the spread of the clock arrivals over every register clock pin of
@@ -1675,33 +1710,33 @@ and in ``shift`` the sign-off times them with the shift constraints. In ``shift`
 counts ``clk_scan`` over all 7,935 register clock pins and reads the same 1.147 ns, since the shift
 arrivals of the ULPI domains fall inside the core's span.
 
-Run 29's sign-off run records 2.016 ns for ``clock_skew_ns``, and its sink arrivals at the slow
+Run 30's sign-off run records 2.024 ns for ``clock_skew_ns``, and its sink arrivals at the slow
 corner, read from the sign-off run's timing tables, give the comparison below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Sinks, run 29, slow corner
+   * - Sinks, run 30, slow corner
      - Span, ns
      - Earliest and latest
    * - ``clk_scan`` in ``shift``, every register clock pin
-     - 2.016
-     - ``u_descriptor_cache3.answer_offset_q[10]_reg`` at 2.414 ns, ``scan_chain0_lockup4`` at
-       4.430 ns
+     - 2.024
+     - ``u_descriptor_cache3.answer_offset_q[10]_reg`` at 2.427 ns, ``scan_chain3_lockup4`` at
+       4.451 ns
    * - ``clk_scan`` in ``shift``, lockup latches left out
-     - 1.541
-     - the same flop, ``u_port_ub.bus_synced_reg`` at 3.955 ns
+     - 1.533
+     - the same flop, ``u_port_ub.bus_synced_reg`` at 3.960 ns
    * - ``clk_core`` in ``func``, every register clock pin
-     - 0.880
-     - the same flop, ``scan_chain3_lockup3`` at 3.294 ns
+     - 1.034
+     - the same flop, ``scan_chain0_lockup3`` at 3.462 ns
    * - ``clk_core`` in ``func``, lockup latches left out
-     - 0.548
-     - the same flop, ``drop_splits[4]_reg`` at 2.962 ns
+     - 0.544
+     - the same flop, ``u_descriptor_cache3.u_root_gate.release_count[0]_reg`` at 2.971 ns
 
 The sign-off figure is therefore the shift mode span, where the ULPI flops and the lockup latches
 take the core clock through the test muxes and arrive late. The core's functional span without
-the lockup latches, 0.548 ns, is the clock report's 0.575 ns less its 5% derate.
+the lockup latches, 0.544 ns, is the clock report's 0.571 ns less its 5% derate.
 
 8.9 Power grid and IR drop
 --------------------------

@@ -54,3 +54,5 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 29,29_repair_stages_rebuild.rst,,39466,8182,eco_final,-0.291,-0.291,0.018,0,0,,57,make signoff from an empty build of 8fbf92d taking 2862710 and 4af9ec3 before its repair stages; legalization with unchanged cells locked; one route for the functional and shift repairs; trim past diodes; final repair by sizing; core 3.124 latest 0.575 skew
 29,29_repair_stages_rebuild.rst,57687,39466,8182,sign-off (complete),-0.291,-0.291,-0.006,0,0,1005495,56.5,SIGNOFF OPEN 24 passed; slack 1 setup endpoint and 1 shift hold endpoint; clocks 9 pins at 186.9 ps; electrical ULPI pads and A_REN of u_split_a; power 51.988 mW; IR 0.86%
 30,30_gate_delays_final_shift.rst,57687,39466,8182,sign-off (complete),0.027,0,0.051,0,0,1010904,56.7,make signoff from an empty build of d5d71c4 taking 5dbd4d8 e9cc1e5 94d9cfb before its repair stages; SIGNOFF FAIL 24 passed on stale pending rows (slack and clocks pass in full); same database with pending updated: SIGNOFF OPEN 26 passed, routing (tool row) and electrical (ULPI pad load) open; core clock 3.134 / 0.571; power 52.079 mW; IR 0.86%
+31,31_clean_rebuild_pad_load.rst,57687,39466,8182,sign-off (complete),0.027,0,0.051,0,0,1010904,56.7,make signoff from an empty build of 3ce4a1f in one make run; reports equal run 30's; SIGNOFF OPEN 27 passed with routing and electrical on tool rows; pad-load 10.000 pF; release 1.0
+32,32_bank_leaves.rst,,39466,8182,sign-off (complete),0.062,0,0.053,0,0,1007799,56.6,make signoff from an empty build of cce598d; leaves above the gates merged and sized down; SIGNOFF FAIL 26 passed on clock slew (5 pins up to 174.75 ps); idle 0.133 typical 0.136 slow; core skew 0.899 ns in the own clock report; power 51.389 mW
