@@ -124,3 +124,44 @@ and added 18 copies, with the functional repair's setup and hold unchanged on it
 34 resumes from a copy of run 32's build folder at the functional repair with it. The early bank
 branch is not addressed by either commit, and the scan, four-state, route layer, pad latency and
 pad load checks and the views were not run on run 32.
+
+7. Run 34
+---------
+
+Run 34 is ``make signoff THREADS=8`` on a fresh clone of commit e1524d7, begun on a copy of run
+32's build folder, so that make resumed at the functional repair, whose script had changed. Final
+timing met setup by +0.032 ns and hold by +0.050 ns in both modes. The far sink rule moved the
+drivers of the slow pins beside them, and the clock pin slew fell to 151.07 ps on 3 pins, still
+over 150 ps. Moving a driver puts the long wire ahead of it, so its sinks arrive later, and the
+release counts of ``u_descriptor_cache3``'s root gate went from 3.213 ns to 3.324 ns in the
+sign-off's slow timing.
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 151.07 ps (at most 150), u_core.u_port_ua.u_tx_fifo.storage[63]_reg/CLK;
+        3 of 8202 pins over
+   FAIL  clk_core insertion 3.505 ns at most, limit 3.5 (slow corner)
+   FAIL  clk_core skew 1.015 ns over flops and SRAM clock pins, limit 0.6 (slow corner)
+
+==============================  ====================  ====================
+Class                           Run 32                Run 34
+==============================  ====================  ====================
+Setup, both modes               +0.062 ns             +0.032 ns
+Hold, both modes                +0.053 ns             +0.050 ns
+Clock pins over 150 ps          5, up to 174.8 ps     3, up to 151.1 ps
+Core clock, own report          3.388 ns, 0.899 ns    3.505 ns, 1.015 ns
+Idle ratio, typical and slow    0.133, 0.136          0.134, 0.136
+Power, full load                51.389 mW             51.408 mW
+Utilization                     56.6%                 56.7%
+Hold buffers                    3.34%                 3.55%
+==============================  ====================  ====================
+
+Its sign-off ended SIGNOFF FAIL with 26 checks passed, on the clocks check alone, and the idle
+power, clock report and area checks ran on the same folder by hand. Scan, four-state, route
+layers, pad latency, pad load and the views were not run on run 34.
+
+The fourth attempt therefore needs its tree balanced again before it can be released. The
+routed trim can only resize delay cells that a branch already has, so the early branch below
+``u_descriptor_cache3.u_directory.g_entry[6]`` needs a cell added at the tree stage or in the
+trim, and a far sink group needs its own copy of the driver rather than the moved driver, with
+the trim balancing the copy's branch.

@@ -56,3 +56,4 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 30,30_gate_delays_final_shift.rst,57687,39466,8182,sign-off (complete),0.027,0,0.051,0,0,1010904,56.7,make signoff from an empty build of d5d71c4 taking 5dbd4d8 e9cc1e5 94d9cfb before its repair stages; SIGNOFF FAIL 24 passed on stale pending rows (slack and clocks pass in full); same database with pending updated: SIGNOFF OPEN 26 passed, routing (tool row) and electrical (ULPI pad load) open; core clock 3.134 / 0.571; power 52.079 mW; IR 0.86%
 31,31_clean_rebuild_pad_load.rst,57687,39466,8182,sign-off (complete),0.027,0,0.051,0,0,1010904,56.7,make signoff from an empty build of 3ce4a1f in one make run; reports equal run 30's; SIGNOFF OPEN 27 passed with routing and electrical on tool rows; pad-load 10.000 pF; release 1.0
 32,32_bank_leaves.rst,,39466,8182,sign-off (complete),0.062,0,0.053,0,0,1007799,56.6,make signoff from an empty build of cce598d; leaves above the gates merged and sized down; SIGNOFF FAIL 26 passed on clock slew (5 pins up to 174.75 ps); idle 0.133 typical 0.136 slow; core skew 0.899 ns in the own clock report; power 51.389 mW
+34,32_bank_leaves.rst,,39466,8182,sign-off (complete),0.032,0,0.050,0,0,1010231,56.7,make signoff of e1524d7 resumed at the functional repair on a copy of run 32's build; far sink drivers moved; SIGNOFF FAIL 26 passed on clock slew (3 pins at 151.07 ps); idle 0.134 typical 0.136 slow; own clock report core 3.505 / 1.015 ns; power 51.408 mW

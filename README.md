@@ -76,10 +76,12 @@ empty build folder. It meets the idle limit, at 0.133 at typical and 0.136 at sl
 (+0.062 ns) and hold (+0.053 ns) in both modes. Its tree misses two limits. Five register clock
 pins reach 174.8 ps of slew at typical against 150 ps, which fails the sign-off, and the own clock
 report reads 0.899 ns of core skew against 0.6 ns, between an early gated branch of the bank that
-has no delay cells and late release counts. Both stand in signoff/pending. Commits c94dbce and
-e1524d7 extend the functional repair's far sink rule to the slow pins, and run 34 rebuilds from
-run 32's route stage with them. The early branch is not yet addressed, and no complete result of
-main's head is recorded in this commit.
+has no delay cells and late release counts. Commits c94dbce and e1524d7 extend the functional
+repair's far sink rule to the slow pins. Run 34 of e1524d7, resumed from run 32's route stage,
+measures idle at 0.134 and 0.136 and brings the slew to 3 pins at 151.1 ps, but moving the far
+drivers widens the core skew to 1.015 ns and the insertion to 3.505 ns. Run 34's misses stand in
+signoff/pending for main's head. The tree must be balanced again before the fourth attempt can
+be released (runs/32_bank_leaves.rst, section 7).
 
 Changed in run 30, each asked for by a miss of run 29: the two crossbar upstream output gates,
 whose enables missed setup by over 0.5 ns, take their largest branch delay cell ahead of their
