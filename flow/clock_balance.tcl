@@ -13,13 +13,15 @@
 # Branches of a clock
 # ----------------------------------------------------------------------------
 
-# The driver that cts.tcl puts ahead of the core clock's ungated sinks
-set clock_group_pattern clock_ungated*
+# The drivers that cts.tcl puts ahead of the core clock's ungated sinks and ahead of the
+# sinks beside their gate, each a branch of its own
+set clock_group_patterns {clock_ungated* clock_local*}
+set clock_local_pattern  clock_local*
 
 # The root of a sink is the first clock gate or branch driver above it, else the cell driving
 # its clock net
 proc clock_branch_root {iterm} {
-  global clock_group_pattern
+  global clock_group_patterns
   set net [$iterm getNet]
   set leaf ""
   while {$net ne "NULL"} {
@@ -40,8 +42,10 @@ proc clock_branch_root {iterm} {
     if {[string match *slgcp* $master]} {
       return [list gate $inst]
     }
-    if {[string match $clock_group_pattern [$inst getName]]} {
-      return [list group $inst]
+    foreach pattern $clock_group_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        return [list group $inst]
+      }
     }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
@@ -161,8 +165,16 @@ proc delay_branch {kind root sinks cells} {
 
 # The target is the latest branch's mean arrival. Each round inserts as many cells of one kind
 # as fit below the target without passing it, from the longest delay cell to a small buffer,
-# and reads the arrivals again, since a cell's delay depends on the load it drives.
-proc balance_clock {clock stages file} {
+# and reads the arrivals again, since a cell's delay depends on the load it drives. A driver
+# of the sinks beside a gate hangs below that gate's delay cells, so those branches are
+# balanced in a phase of their own after every other branch, which would otherwise give
+# them the gate's delay twice in one round.
+proc is_local_branch {key} {
+  global clock_local_pattern
+  string match $clock_local_pattern [lindex [split $key ,] 1]
+}
+
+proc balance_clock {clock stages file {phase main}} {
   global clock_branch balance_delay_cell
   set out [open $file w]
   estimate_parasitics -placement
@@ -170,18 +182,22 @@ proc balance_clock {clock stages file} {
   set target 0.0
   set latest ""
   foreach key [array names clock_branch] {
-    if {[branch_mean $clock_branch($key)] > $target} {
+    if {![is_local_branch $key] && [branch_mean $clock_branch($key)] > $target} {
       set target [branch_mean $clock_branch($key)]
       set latest $key
     }
   }
-  puts $out [format "target %.3f ns, the mean of %s with %d sinks" $target $latest [llength $clock_branch($latest)]]
+  puts $out [format "target %.3f ns, the mean of %s with %d sinks, %s branches" $target $latest \
+    [llength $clock_branch($latest)] $phase]
   set round 0
   foreach stage $stages {
     lassign $stage balance_delay_cell step_ns
     incr round
     set inserted 0
     foreach key [lsort [array names clock_branch]] {
+      if {[is_local_branch $key] != ($phase eq "local")} {
+        continue
+      }
       lassign [split $key ,] kind root
       set mean  [branch_mean $clock_branch($key)]
       set cells [expr {int(($target - $mean) / $step_ns)}]
@@ -200,6 +216,192 @@ proc balance_clock {clock stages file} {
     clock_branches $clock
   }
   close $out
+}
+
+# ----------------------------------------------------------------------------
+# Routed trim
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the branches on placement estimates, and the routed clock wires
+# spread the branch means by up to 0.67 ns at the slow corner. On the routed chip the delay
+# cells ahead of each branch are resized, one step at a time, until the branch mean lies within
+# a window around the target. The target stays 0.2 ns under the specification's insertion
+# bound of 3.5 ns, which leaves the spread inside a branch and the rerouted cells their margin,
+# or lower where the routed tree allows. A branch of a few hundred sinks spreads by up to
+# 0.3 ns, so a branch whose latest sink passes 3.45 ns also steps down, as far as the window's
+# lower edge allows, and one whose earliest sink lies 0.3 ns under the target steps up, as far
+# as its upper edge allows.
+set delay_cell_order  {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set trim_target_ns    3.30
+set trim_above_ns     0.08
+set trim_below_ns     0.20
+set trim_latest_ns    3.45
+set trim_earliest_ns  0.30
+set trim_sizes        $delay_cell_order
+
+# A gate's delay cells hang below it, in a chain from its output, and the others stand ahead
+# of the branch's root. The route stage's diodes hang on some of those nets too and are passed
+# over. Counted as loads, they hid the delay cell below u_split_tracker_a.u_mem_gate, whose
+# branch then set the trim's target at 3.839 ns.
+proc branch_delay_cells {kind root} {
+  global antenna_diode
+  set inst  [[ord::get_db_block] findInst $root]
+  set cells {}
+  if {$kind eq "gate"} {
+    set net [[$inst findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isInputSignal] && [[[$net_iterm getInst] getMaster] getName] ne $antenna_diode} {
+          lappend loads [$net_iterm getInst]
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] != 1 || ![string match clock_balance_* [$load getName]] ||
+          [string match clock_balance_drive_* [$load getName]]} {
+        break
+      }
+      lappend cells $load
+      set net [[$load findITerm X] getNet]
+    }
+    return $cells
+  }
+  set input [$inst findITerm A]
+  while {$input ne "NULL"} {
+    set driver [driver_of $input]
+    if {$driver eq "NULL" || ![string match clock_balance_* [$driver getName]] ||
+        [string match clock_balance_drive_* [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set input [$driver findITerm A]
+  }
+  return $cells
+}
+
+# A branch without delay cells cannot move, so the target comes down to the latest of those
+# where the routed tree lies well below the bound
+proc trim_target {} {
+  global clock_branch trim_target_ns
+  set fixed 0.0
+  foreach key [array names clock_branch] {
+    lassign [split $key ,] kind root
+    if {[llength [branch_delay_cells $kind $root]] == 0} {
+      set fixed [expr {max($fixed, [branch_mean $clock_branch($key)])}]
+    }
+  }
+  return [list [expr {$fixed > 0.0 ? min($trim_target_ns, $fixed) : $trim_target_ns}] $fixed]
+}
+
+proc pins_latest {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc pins_earliest {pins} {
+  set earliest 1e30
+  foreach pin $pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  return $earliest
+}
+
+proc pins_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A second trim keeps the tree that the first one balanced and corrects only branches that
+# have drifted, so its target is the mean over all sinks, with a window as wide on each side
+proc trim_branches {clock file {second 0}} {
+  global clock_branch trim_above_ns trim_below_ns trim_latest_ns trim_earliest_ns trim_sizes trim_target_ns
+  set out  [open $file w]
+  clock_branches $clock
+
+  lassign [trim_target] target fixed
+  set above $trim_above_ns
+  set below $trim_below_ns
+  if {$second} {
+    set sum   0.0
+    set count 0
+    foreach key [array names clock_branch] {
+      foreach sink $clock_branch($key) {
+        set sum [expr {$sum + [lindex $sink 1]}]
+        incr count
+      }
+    }
+    set half   [expr {($above + $below) / 2.0}]
+    set target [expr {min($trim_target_ns, $sum / $count)}]
+    set above  $half
+    set below  $half
+  }
+  set high   [expr {$target + $above}]
+  set low    [expr {$target - $below}]
+  set floor  [expr {$target - $trim_earliest_ns}]
+  puts $out [format "target %.3f ns, window %.3f to %.3f ns, the latest branch without delay cells %.3f ns" \
+    $target $low $high $fixed]
+  set swaps 0
+  foreach key [lsort [array names clock_branch]] {
+    lassign [split $key ,] kind root
+    set pins {}
+    foreach sink $clock_branch($key) {
+      set iterm [lindex $sink 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set mean     [pins_mean $pins]
+    set latest   [pins_latest $pins]
+    set earliest [pins_earliest $pins]
+    if {$mean > $high || $latest > $trim_latest_ns} {
+      set step -1
+    } elseif {$mean < $low || $earliest < $floor} {
+      set step 1
+    } else {
+      continue
+    }
+    set start  $mean
+    set first  $latest
+    set cells  [branch_delay_cells $kind $root]
+    set before [lmap cell $cells {[$cell getMaster] getName}]
+
+    # A step that would carry the mean past the far side of the window is taken back
+    set moved 1
+    while {$moved && ($step < 0 ? ($mean > $high || $latest > $trim_latest_ns) : ($mean < $low || $earliest < $floor))} {
+      set moved 0
+      foreach cell $cells {
+        set master [[$cell getMaster] getName]
+        set index  [lsearch -exact $trim_sizes $master]
+        set next   [expr {$index + $step}]
+        if {$index < 0 || $next < 0 || $next >= [llength $trim_sizes]} {
+          continue
+        }
+        replace_cell [get_cells [$cell getName]] [lindex $trim_sizes $next]
+        set now [pins_mean $pins]
+        if {($step < 0 && $now < $low) || ($step > 0 && ($now > $high || [pins_latest $pins] > $trim_latest_ns))} {
+          replace_cell [get_cells [$cell getName]] $master
+          continue
+        }
+        set mean     $now
+        set latest   [pins_latest $pins]
+        set earliest [pins_earliest $pins]
+        set moved    1
+        incr swaps
+        if {$step < 0 ? ($mean <= $high && $latest <= $trim_latest_ns) : ($mean >= $low && $earliest >= $floor)} {
+          break
+        }
+      }
+    }
+    puts $out [format "%-5s %-72s sinks %5d mean %6.3f to %6.3f  latest %6.3f to %6.3f  %s to %s" $kind $root \
+      [llength $pins] $start $mean $first $latest $before [lmap cell $cells {[$cell getMaster] getName}]]
+  }
+  puts $out "$swaps cells resized"
+  close $out
+  return $swaps
 }
 
 # ----------------------------------------------------------------------------

@@ -262,6 +262,126 @@ foreach gate [$block getInsts] {
 puts "gate drivers: $gate_drivers"
 
 # ----------------------------------------------------------------------------
+# Sinks beside their gate
+# ----------------------------------------------------------------------------
+
+# Each root gate's release count lies beside its gate in the bank, while the builder hangs it
+# from a leaf of the gate's subtree out in the unit, up to 1.2 mm away. Behind those leaf wires
+# they were the core clock's latest sinks in run 34, and the slowest edges. A sink of a bank
+# gate's subtree that lies nearer the gate than its leaf by more than the margin moves onto a
+# driver of its own at the centre of such sinks, fed from the gate's driver. The branch
+# balancing gives each such driver its own delay cells, after the gates' own.
+set local_margin_um 150
+
+proc subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[subtree_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc distance_um {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {[ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]}
+}
+
+# A leaf left without loads goes, and so does a parent that it leaves bare
+proc remove_bare_buffer {inst} {
+  while {[string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]]} {
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set input [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set first [lindex [$input getITerms] 0]
+    if {$first eq ""} {
+      return
+    }
+    set inst [driver_of $first]
+    if {$inst eq "NULL"} {
+      return
+    }
+  }
+}
+
+set local_master [[ord::get_db] findMaster $branch_driver_cell]
+set local_count  0
+set local_sinks  0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell || [$gate getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  set drive ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set drive [$iterm getInst]
+    }
+  }
+  if {$drive eq "" || ![string match clock_gate_drive_* [$drive getName]]} {
+    continue
+  }
+  set drive_net [[$drive findITerm X] getNet]
+
+  set group {}
+  foreach iterm [subtree_sinks $drive_net] {
+    set leaf [driver_of $iterm]
+    set sink [$iterm getInst]
+    if {$leaf ne $drive && [distance_um $sink $gate] + $local_margin_um < [distance_um $sink $leaf]} {
+      lappend group [list $iterm [distance_um $sink $gate]]
+    }
+  }
+  if {[llength $group] == 0} {
+    continue
+  }
+  set group [lrange [lsort -real -index 1 $group] 0 [expr {$max_fanout - 1}]]
+
+  set name      clock_local_[incr local_count]
+  set local     [odb::dbInst_create $block $local_master $name]
+  set local_net [odb::dbNet_create $block ${name}_net]
+  $local_net setSigType CLOCK
+  [$local findITerm A] connect $drive_net
+  [$local findITerm X] connect $local_net
+  set sum_x   0
+  set sum_y   0
+  set leaves  {}
+  foreach item $group {
+    set iterm [lindex $item 0]
+    lappend leaves [[driver_of $iterm] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $local_net
+  }
+  $local setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $local setPlacementStatus PLACED
+  foreach leaf [lsort -unique $leaves] {
+    set inst [$block findInst $leaf]
+    if {$inst ne "NULL"} {
+      remove_bare_buffer $inst
+    }
+  }
+  incr local_sinks [llength $group]
+}
+puts "sinks beside their gate: $local_sinks on $local_count drivers of their own"
+
+# ----------------------------------------------------------------------------
 # Branch balancing
 # ----------------------------------------------------------------------------
 
@@ -270,6 +390,7 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   balance_clock $name $balance_stages [stage_report cts balance_$name.rpt]
 }
+balance_clock clk_core $balance_stages [stage_report cts balance_clk_core_local.rpt] local
 balance_macro_pins clk_core $balance_stages $macro_early_ns [stage_report cts balance_macros.rpt]
 
 detailed_placement

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The first repair reads the route stage's extraction and estimates the nets that it changes,
 # and the route of both repairs moves those nets again. In a trial of the two repairs on the
@@ -22,7 +23,7 @@ set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Parasitics
 # ----------------------------------------------------------------------------
 
 set snapshot [placement_snapshot]
@@ -40,6 +41,22 @@ set_corner_rc
 estimate_parasitics -placement
 read_corner_spef $build/eco_shift/eco_shift.spef
 timing_summary [stage_report eco_func timing_before.rpt]
+
+# ----------------------------------------------------------------------------
+# Clock branch trim
+# ----------------------------------------------------------------------------
+
+# The first trim read the route stage's extraction, and the route of both repairs moved the
+# clock wires again. Run 34's final core clock spread over 1.015 ns, against 0.857 ns after
+# that trim. The trim runs again here on the shift repair's extraction, around the tree's mean,
+# ahead of the repairs, which then see the clock arrivals that sign-off times.
+clock_summary [stage_report eco_func clocks_before.rpt]
+puts "eco_func: [trim_branches clk_core [stage_report eco_func clock_trim.rpt] 1] clock delay cells resized"
+clock_summary [stage_report eco_func clocks_trim.rpt]
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
 
 # As in the first repair, the board-driven ULPI data inputs stay out of the setup repair, and
 # rebuffering stops on a routed database (RSZ-0074), so setup is repaired by sizing alone
