@@ -1581,15 +1581,26 @@ tree is built as follows.
    * - Gate drivers
      - Each gate in the bank gets an ``sg13g2_buf_8`` beside it, which drives the subtree's root
        across the die in place of the gate cell.
+   * - Sinks beside their gate
+     - From run 35 on, a sink of a bank gate's subtree that lies nearer its gate than its leaf by
+       more than 150 um moves onto an ``sg13g2_buf_2`` of its own at the centre of such sinks,
+       fed from the gate's driver. These are the release counts of the root gates, which sit in
+       the bank while the builder hung them from leaves in their units, up to 1.2 mm away.
    * - Balancing
-     - Each branch, a gate's subtree, an ungated driver's tree or a ULPI leaf, is delayed until
-       its mean arrival meets the latest branch's. A gate's delay cells stand between the gate
-       and its driver, so that they stop with it. The ULPI trees are balanced alike. Cells are
-       legalized after each round, since a chain inserted at one spot spreads out in the crowded
-       bank. An SRAM clock pin more than 0.35 ns ahead of the target gets delay cells of its own.
+     - Each branch, a gate's subtree, an ungated driver's tree, a driver of sinks beside a gate
+       or a ULPI leaf, is delayed until its mean arrival meets the latest branch's. A gate's
+       delay cells stand between the gate and its driver, so that they stop with it. The drivers
+       of sinks beside a gate hang below those cells, so they are balanced in a second phase,
+       after every other branch. The ULPI trees are balanced alike. Cells are legalized after
+       each round, since a chain inserted at one spot spreads out in the crowded bank. An SRAM
+       clock pin more than 0.35 ns ahead of the target gets delay cells of its own.
    * - Routed trim
      - As above, with the target lowered to the latest branch that has no delay cells where that
-       lies under 3.30 ns.
+       lies under 3.30 ns. From run 35 on, a branch whose earliest sink lies 0.30 ns under the
+       target also steps up, as far as the window allows. Ahead of the trim, an early branch
+       without delay cells gets them as the tree stage inserts them, and a late branch whose
+       cells are all ``sg13g2_buf_1`` loses one. The functional final repair trims again on the
+       shift repair's extraction, around the mean of all core sinks, 0.14 ns to each side.
 
 Four repair stages follow the route, and the table gives their order. None of them moves a cell
 that it did not change, since each legalizes its new and resized cells with every other cell
@@ -1613,8 +1624,9 @@ buffers. Its reroute followed, no later stage timed the functional constraints, 
      - In a session of its own with the shift constraints, repairs hold with a margin of 0.10 ns
        on that placement, then routes the nets of both repairs in one pass.
    * - Functional final repair
-     - On the shift repair's extraction, repairs the functional setup by sizing and hold by
-       buffers once more and routes the nets that it changed.
+     - On the shift repair's extraction, trims the branch delay cells again, repairs the
+       functional setup by sizing and hold by buffers once more and routes the nets that it
+       changed.
    * - Shift final repair
      - On the functional final repair's extraction, in a session with the shift constraints,
        repairs hold once more with a margin of 0.05 ns and routes the nets that it changed.
@@ -1644,11 +1656,13 @@ idle.
 
 The far ungated driver and the release counts of several root gates have sinks up to 1.3 mm from
 their driver, and run 29 signed off nine such clock pins at up to 186.9 ps of slew at the typical
-corner, against 150 ps. The functional repair gives each sink whose edge passes 0.20 ns at the
-slow corner and that lies over 600 um from its driver a copy of that driver beside it, fed from
+corner, against 150 ps. The functional repair gives each sink whose edge passes 0.17 ns at the
+slow corner and that lies over 250 um from its driver a copy of that driver beside it, fed from
 the driver's own input. Sinks within 300 um of each other share a copy, and the diodes beside them
-move with them. The sinks keep their depth in the tree, and the long wire now ends at the copy's
-input.
+move with them. A driver whose every sink is far moves to its first group itself. The sinks keep
+their depth in the tree, and the long wire now ends at the copy's input. The distance was 600 um
+and the slew 0.20 ns up to run 31, which passed over the five slow pins of run 32 and the three of
+run 34 (151.07 ps at the typical corner, 0.205 ns at the slow corner).
 
 A hold buffer goes in beside its driver, so one ahead of an SRAM input drives the whole route to
 the macro. Run 29's final repair left ``u_split_a``'s A_REN at 0.791 ns of slew behind such a

@@ -319,11 +319,8 @@ proc pins_mean {pins} {
 
 # A second trim keeps the tree that the first one balanced and corrects only branches that
 # have drifted, so its target is the mean over all sinks, with a window as wide on each side
-proc trim_branches {clock file {second 0}} {
-  global clock_branch trim_above_ns trim_below_ns trim_latest_ns trim_earliest_ns trim_sizes trim_target_ns
-  set out  [open $file w]
-  clock_branches $clock
-
+proc trim_window {second} {
+  global clock_branch trim_above_ns trim_below_ns trim_target_ns
   lassign [trim_target] target fixed
   set above $trim_above_ns
   set below $trim_below_ns
@@ -336,13 +333,134 @@ proc trim_branches {clock file {second 0}} {
         incr count
       }
     }
-    set half   [expr {($above + $below) / 2.0}]
     set target [expr {min($trim_target_ns, $sum / $count)}]
-    set above  $half
-    set below  $half
+    set above  [expr {($trim_above_ns + $trim_below_ns) / 2.0}]
+    set below  $above
   }
-  set high   [expr {$target + $above}]
-  set low    [expr {$target - $below}]
+  return [list $target [expr {$target - $below}] [expr {$target + $above}] $fixed]
+}
+
+# The trim resizes only the delay cells that a branch already has. An early branch without
+# cells first gets them as the tree stage inserts them, and a late branch that resizing cannot
+# bring into the window loses its longest cells, each worth its delay into one clock pin at the
+# slow corner. Both come before the first resize, since insert_buffer stops with EST-0104 after
+# replace_cell.
+array set delay_cell_ns {
+  sg13g2_buf_1          0.18
+  sg13g2_dlygate4sd1_1  0.28
+  sg13g2_dlygate4sd2_1  0.36
+  sg13g2_dlygate4sd3_1  0.66
+}
+
+proc remove_delay_cell {cell} {
+  set input  [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach net [list $input $output] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  return $input
+}
+
+proc reach_branches {clock file {second 0}} {
+  global clock_branch balance_stages balance_delay_cell delay_cell_ns reach_merged_nets
+  set out [open $file w]
+  clock_branches $clock
+  lassign [trim_window $second] target low high fixed
+  puts $out [format "target %.3f ns, window %.3f to %.3f ns, the latest branch without delay cells %.3f ns" \
+    $target $low $high $fixed]
+  set smallest  $delay_cell_ns(sg13g2_buf_1)
+  set inserted  0
+  set removed   0
+  set additions {}
+  set removals  {}
+  foreach key [lsort [array names clock_branch]] {
+    lassign [split $key ,] kind root
+    set mean  [branch_mean $clock_branch($key)]
+    set cells [branch_delay_cells $kind $root]
+    if {[llength $cells] == 0 && $mean < $low} {
+      set remaining [expr {$target - $mean}]
+      set added {}
+      foreach stage $balance_stages {
+        lassign $stage cell step_ns
+        set count [expr {int($remaining / $step_ns)}]
+        if {$count > 0} {
+          lappend additions [list $kind $root $clock_branch($key) $cell $count]
+          lappend added "$count $cell"
+          set remaining [expr {$remaining - $count * $step_ns}]
+        }
+      }
+      puts $out [format "%-5s %-72s sinks %5d mean %6.3f  add %s" $kind $root [llength $clock_branch($key)] \
+        $mean [join $added ", "]]
+      continue
+    }
+    if {[llength $cells] == 0 || $mean <= $high} {
+      continue
+    }
+    set ranked {}
+    foreach cell $cells {
+      lappend ranked [list $cell $delay_cell_ns([[$cell getMaster] getName])]
+    }
+    set ranked      [lsort -real -decreasing -index 1 $ranked]
+    set recoverable 0.0
+    foreach item $ranked {
+      set recoverable [expr {$recoverable + [lindex $item 1] - $smallest}]
+    }
+    set expected $mean
+    set gone     {}
+    while {[llength $ranked] > 0 && $expected - $recoverable > $high} {
+      lassign [lindex $ranked 0] cell delay
+      set ranked      [lrange $ranked 1 end]
+      set recoverable [expr {$recoverable - ($delay - $smallest)}]
+      set expected    [expr {$expected - $delay}]
+      lappend gone $cell
+    }
+    if {[llength $gone] > 0} {
+      lappend removals {*}$gone
+      puts $out [format "%-5s %-72s sinks %5d mean %6.3f  remove %s" $kind $root [llength $clock_branch($key)] \
+        $mean [join [lmap cell $gone {[$cell getMaster] getName}] ", "]]
+    }
+  }
+
+  # Insertions come first, since a netlist edit outside the resizer leaves parasitics that
+  # its next insertion refuses (EST-0104) while the incremental route is open
+  foreach addition $additions {
+    lassign $addition kind root sinks balance_delay_cell count
+    incr inserted [delay_branch $kind $root $sinks $count]
+  }
+  # A merged net keeps the extraction of its old wire, which it no longer has, so it takes a
+  # placement estimate
+  set merged {}
+  foreach cell $removals {
+    lappend merged [remove_delay_cell $cell]
+    incr removed
+  }
+  set reach_merged_nets [lsort -unique $merged]
+  foreach net $reach_merged_nets {
+    est::estimate_parasitic_net [sta::db_net_to_sta $net]
+  }
+  puts $out "$inserted delay cells added, $removed removed"
+  close $out
+  return [list $inserted $removed]
+}
+
+proc trim_branches {clock file {second 0}} {
+  global clock_branch trim_latest_ns trim_earliest_ns trim_sizes
+  set out  [open $file w]
+  clock_branches $clock
+
+  lassign [trim_window $second] target low high fixed
   set floor  [expr {$target - $trim_earliest_ns}]
   puts $out [format "target %.3f ns, window %.3f to %.3f ns, the latest branch without delay cells %.3f ns" \
     $target $low $high $fixed]

@@ -472,71 +472,9 @@ puts "eco: $count far clock sink groups on a driver of their own"
 # Branches beyond the trim's reach
 # ----------------------------------------------------------------------------
 
-# The trim below resizes only the delay cells that a branch already has. Run 32 signed off the
-# 35 flops below u_descriptor_cache3.u_directory.g_entry[6] at 2.356 ns, in a branch that the
-# tree stage had left without delay cells, 0.55 ns ahead of the latest. An early branch without
-# cells gets them here as the tree stage inserts them, and a late branch whose cells are all
-# of the smallest kind loses one, so that the trim can finish either. Both come before the
-# first resize, since insert_buffer stops with EST-0104 after replace_cell.
-
-proc remove_delay_cell {cell} {
-  set input  [[$cell findITerm A] getNet]
-  set output [[$cell findITerm X] getNet]
-  foreach net [list $input $output] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $cell} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  [$cell findITerm A] disconnect
-  [$cell findITerm X] disconnect
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-}
-
-set out [open [stage_report eco clock_reach.rpt] w]
-clock_branches clk_core
-lassign [trim_target] target fixed
-puts $out [format "target %.3f ns, the latest branch without delay cells %.3f ns" $target $fixed]
-set smallest  [lindex $trim_sizes 0]
-set inserted  0
-set removed   0
-set additions {}
-foreach key [lsort [array names clock_branch]] {
-  lassign [split $key ,] kind root
-  set mean  [branch_mean $clock_branch($key)]
-  set cells [branch_delay_cells $kind $root]
-  if {[llength $cells] == 0 && $mean < $target - $trim_below_ns} {
-    set remaining [expr {$target - $mean}]
-    set added {}
-    foreach stage $balance_stages {
-      lassign $stage cell step_ns
-      set count [expr {int($remaining / $step_ns)}]
-      if {$count > 0} {
-        lappend additions [list $kind $root $clock_branch($key) $cell $count]
-        lappend added "$count $cell"
-        set remaining [expr {$remaining - $count * $step_ns}]
-      }
-    }
-    puts $out [format "%-5s %-72s sinks %5d mean %6.3f  add %s" $kind $root [llength $clock_branch($key)] $mean [join $added ", "]]
-  } elseif {[llength $cells] > 0 && $mean > $target + $trim_above_ns &&
-            [llength [lsearch -all -exact -not [lmap cell $cells {[$cell getMaster] getName}] $smallest]] == 0} {
-    puts $out [format "%-5s %-72s sinks %5d mean %6.3f  remove %s" $kind $root [llength $clock_branch($key)] $mean [[lindex $cells 0] getName]]
-    remove_delay_cell [lindex $cells 0]
-    incr removed
-  }
-}
-foreach addition $additions {
-  lassign $addition kind root sinks balance_delay_cell count
-  incr inserted [delay_branch $kind $root $sinks $count]
-}
-puts $out "$inserted delay cells added, $removed removed"
-close $out
+# Run 32 signed off the 35 flops below u_descriptor_cache3.u_directory.g_entry[6] at 2.356 ns,
+# 0.55 ns ahead of the latest, in a branch that the tree stage had left without delay cells
+lassign [reach_branches clk_core [stage_report eco clock_reach.rpt]] inserted removed
 puts "eco: $inserted clock delay cells added to branches without any, $removed removed from late branches"
 
 # The new cells are legalized here, so that the clock sizing and the trim below read their
