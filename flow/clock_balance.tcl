@@ -448,7 +448,7 @@ proc reach_branches {clock file {second 0}} {
   }
   set reach_merged_nets [lsort -unique $merged]
   foreach net $reach_merged_nets {
-    est::estimate_parasitic_net [sta::db_net_to_sta $net]
+    est::estimate_parasitic_net [get_nets [$net getName]]
   }
   puts $out "$inserted delay cells added, $removed removed"
   close $out

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [lsort -unique $changed_nets] {
-  est::estimate_parasitic_net [sta::db_net_to_sta $net]
+  est::estimate_parasitic_net [get_nets [$net getName]]
 }
 clock_summary [stage_report eco_func clocks_estimated.rpt]
 
