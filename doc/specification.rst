@@ -1598,9 +1598,10 @@ tree is built as follows.
      - As above, with the target lowered to the latest branch that has no delay cells where that
        lies under 3.30 ns. From run 35 on, a branch whose earliest sink lies 0.30 ns under the
        target also steps up, as far as the window allows. Ahead of the trim, an early branch
-       without delay cells gets them as the tree stage inserts them, and a late branch whose
-       cells are all ``sg13g2_buf_1`` loses one. The functional final repair trims again on the
-       shift repair's extraction, around the mean of all core sinks, 0.14 ns to each side.
+       without delay cells gets them as the tree stage inserts them, and a late branch that
+       resizing to ``sg13g2_buf_1`` cannot bring into the window loses its longest cells. The
+       functional final repair does both again on the shift repair's extraction, around the
+       mean of all core sinks, 0.14 ns to each side.
 
 Four repair stages follow the route, and the table gives their order. None of them moves a cell
 that it did not change, since each legalizes its new and resized cells with every other cell
@@ -1624,9 +1625,9 @@ buffers. Its reroute followed, no later stage timed the functional constraints, 
      - In a session of its own with the shift constraints, repairs hold with a margin of 0.10 ns
        on that placement, then routes the nets of both repairs in one pass.
    * - Functional final repair
-     - On the shift repair's extraction, trims the branch delay cells again, repairs the
-       functional setup by sizing and hold by buffers once more and routes the nets that it
-       changed.
+     - On the shift repair's extraction, adds, removes and resizes branch delay cells again,
+       repairs the functional setup by sizing and hold by buffers once more and routes the nets
+       that it changed.
    * - Shift final repair
      - On the functional final repair's extraction, in a session with the shift constraints,
        repairs hold once more with a margin of 0.05 ns and routes the nets that it changed.
@@ -1637,6 +1638,11 @@ wires. The incremental global route that the repairs used up to run 25 spent 80 
 the dense bank in runs 26 and 27 and stopped with GRT-0232 in run 26, so only the two final
 repairs, with their few changed nets, route incrementally. A last step times both modes, one
 session each, on the shift final repair's extraction.
+
+The shift repair's route can lengthen a short clock net in the crowded bank many times over. In
+a trial of the first trim on run 32's routed database, four trimmed branches came back 0.7 to
+1.2 ns late from that route, on gate output nets that had grown from 0.02 to 0.11 pF. The
+functional final repair therefore balances the branches once more on that extraction.
 
 The trim walks down the chain of delay cells below each gate and passes over the diodes that
 the route stage hangs on those nets. Up to run 28 a diode ended the walk, so the branch below

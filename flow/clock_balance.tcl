@@ -441,18 +441,83 @@ proc reach_branches {clock file {second 0}} {
   }
   # A merged net keeps the extraction of its old wire, which it no longer has, so it takes a
   # placement estimate
+  # Two cells of one chain merge their nets in turn, so the merged nets are looked up by name
+  # once all are gone
   set merged {}
   foreach cell $removals {
-    lappend merged [remove_delay_cell $cell]
+    lappend merged [[remove_delay_cell $cell] getName]
     incr removed
   }
-  set reach_merged_nets [lsort -unique $merged]
-  foreach net $reach_merged_nets {
-    est::estimate_parasitic_net [get_nets [$net getName]]
+  set block [ord::get_db_block]
+  set reach_merged_nets {}
+  foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend reach_merged_nets $net
+      est::estimate_parasitic_net [get_nets $name]
+    }
   }
   puts $out "$inserted delay cells added, $removed removed"
   close $out
   return [list $inserted $removed]
+}
+
+# The shift repair's route lengthened short clock nets in the bank many times over, and a branch
+# behind such a net reads late for a reason that its delay cells do not hold. Each net from a
+# gate through its delay cells, or ahead of a driver's delay cells, that carries more than the
+# given capacitance at the slow corner loses its wires and takes a placement estimate. One of its
+# pins is connected again, so that the incremental route takes the net as changed.
+proc detoured_clock_nets {clock limit_pf file} {
+  global clock_branch detoured_nets
+  set out   [open $file w]
+  set scene [sta::cmd_scene]
+  set block [ord::get_db_block]
+  clock_branches $clock
+  set nets {}
+  foreach key [lsort [array names clock_branch]] {
+    lassign [split $key ,] kind root
+    set cells [branch_delay_cells $kind $root]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    if {$kind eq "gate"} {
+      lappend nets [[[$block findInst $root] findITerm GCLK] getNet]
+      foreach cell $cells {
+        lappend nets [[$cell findITerm X] getNet]
+      }
+    } else {
+      # The farthest cell's input is the tree's own net above the branch
+      lappend nets [[[$block findInst $root] findITerm A] getNet]
+      foreach cell [lrange $cells 0 end-1] {
+        lappend nets [[$cell findITerm A] getNet]
+      }
+    }
+  }
+  set count 0
+  set detoured_nets {}
+  foreach net [lsort -unique $nets] {
+    set name [$net getName]
+    set cap  [sta::capacitance_sta_ui [sta::Net_capacitance [get_nets $name] $scene max]]
+    if {$cap <= $limit_pf} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    est::estimate_parasitic_net [get_nets $name]
+    lappend detoured_nets $name
+    puts $out [format "%-64s %8.4f pF" $name $cap]
+    incr count
+  }
+  puts $out "$count nets over $limit_pf pF"
+  close $out
+  return $count
 }
 
 proc trim_branches {clock file {second 0}} {

@@ -51,25 +51,38 @@ timing_summary [stage_report eco_func timing_before.rpt]
 # that trim. The trim runs again here on the shift repair's extraction, around the tree's mean,
 # ahead of the repairs, which then see the clock arrivals that sign-off times.
 clock_summary [stage_report eco_func clocks_before.rpt]
+
+# A netlist edit outside the resizer leaves parasitics that its next step refuses (EST-0104)
+# while the incremental route is open, so after each group of edits the parasitics are read
+# anew, with placement estimates on the changed clock nets in place of their old extraction
+proc read_parasitics {names} {
+  global build
+  estimate_parasitics -placement
+  read_corner_spef $build/eco_shift/eco_shift.spef
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    if {[$block findNet $name] ne "NULL"} {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+  }
+}
+
+set detour_limit_pf 0.05
+puts "eco_func: [detoured_clock_nets clk_core $detour_limit_pf [stage_report eco_func clock_detours.rpt]] clock nets rerouted"
+read_parasitics $detoured_nets
+
 lassign [reach_branches clk_core [stage_report eco_func clock_reach.rpt] 1] inserted removed
 puts "eco_func: $inserted clock delay cells added to branches without any, $removed removed from late branches"
 puts "eco_func: [trim_branches clk_core [stage_report eco_func clock_trim.rpt] 1] clock delay cells resized"
 clock_summary [stage_report eco_func clocks_trim.rpt]
 
-# The resizes leave the estimator's state apart from the incremental route's, and the setup
-# repair then stopped with EST-0104, so the parasitics are read anew. The nets on new and
-# removed delay cells then take placement estimates again in place of their old extraction.
-estimate_parasitics -placement
-read_corner_spef $build/eco_shift/eco_shift.spef
-set changed_nets $reach_merged_nets
+set changed_nets [concat [lmap net $reach_merged_nets {$net getName}] $detoured_nets]
 foreach inst [$block getInsts] {
   if {[string match clock_balance_* [$inst getName]] && ![dict exists $snapshot [$inst getName]]} {
-    lappend changed_nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    lappend changed_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
   }
 }
-foreach net [lsort -unique $changed_nets] {
-  est::estimate_parasitic_net [get_nets [$net getName]]
-}
+read_parasitics $changed_nets
 clock_summary [stage_report eco_func clocks_estimated.rpt]
 
 # ----------------------------------------------------------------------------
