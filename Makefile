@@ -176,7 +176,7 @@ $(ECO_SHIFT_DB): $(ECO_DB) $(call stamp,eco_shift,eco,flow/eco_shift.tcl flow/ro
 	$(call openroad_stage,eco_shift)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/routed_repair.tcl flow/timing.tcl flow/clock_balance.tcl $(BACKEND) $(SDC))
+$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) $(SDC))
 	$(call openroad_stage,eco_func)
 	@cat $(@D)/reports/timing.rpt
 

@@ -1291,7 +1291,7 @@ tree stage measures 1.257 mW in the clock cells above the gates against 1.781 mW
 Complete, run 32 draws 1.990 mW in idle against 14.930 mW at full load, a ratio of 0.133 at
 typical, and 1.654 mW against 12.181 mW at the slow corner, 0.136. Section 7 of its power
 breakdown puts 0.650 mW in the 54 leaf buffers above the gates and 0.221 mW in the core trunk.
-Run 32's tree misses the core skew and clock slew limits, so release 1.0 keeps run 31's tree.
+Run 32's tree misses the core skew and clock slew limits, and the routed balancing of run 35 did not bring it within them (section 8.7), so the fourth attempt is not adopted and the flow builds run 31's tree.
 
 In run 24's idle window every gate was closed but while an SOF passed, at most 0.115% of its
 edges, so almost all of the idle figure is always-on. The largest items are the ungated flops
@@ -1570,38 +1570,19 @@ tree is built as follows.
        bank, one for the sinks within 200 um of it and one for the far ones, 114 and 46 in run 26
        and 58 and 12 in run 27. In run 26 the five ULPI test muxes moved onto a third, and from
        run 27 on they hang below the test clock gate. The builder then runs from the pad to the bank and gives
-       each gate and each driver a tree of its own. From run 32 on the two drivers are
-       ``sg13g2_buf_2``, since each drives one buffer and the balancing stands ahead of it.
-   * - Leaves
-     - From run 32 on, the leaves of the tree from the pad to the bank and of the near ungated
-       tree merge in pairs of one parent, nearest first, while their sinks fit the fanout limit
-       of 8, and each leaf left becomes an ``sg13g2_buf_4`` at the centre of its sinks. The
-       builder's 60 um clusters had split the bank into 32 ``sg13g2_buf_8`` leaves of 3 or 4 gates
-       and the near tree into 16, all of which switch in idle.
+       each gate and each driver a tree of its own.
    * - Gate drivers
      - Each gate in the bank gets an ``sg13g2_buf_8`` beside it, which drives the subtree's root
        across the die in place of the gate cell.
-   * - Sinks beside their gate
-     - From run 35 on, a sink of a bank gate's subtree that lies nearer its gate than its leaf by
-       more than 150 um moves onto an ``sg13g2_buf_2`` of its own at the centre of such sinks,
-       fed from the gate's driver. These are the release counts of the root gates, which sit in
-       the bank while the builder hung them from leaves in their units, up to 1.2 mm away.
    * - Balancing
-     - Each branch, a gate's subtree, an ungated driver's tree, a driver of sinks beside a gate
-       or a ULPI leaf, is delayed until its mean arrival meets the latest branch's. A gate's
-       delay cells stand between the gate and its driver, so that they stop with it. The drivers
-       of sinks beside a gate hang below those cells, so they are balanced in a second phase,
-       after every other branch. The ULPI trees are balanced alike. Cells are legalized after
-       each round, since a chain inserted at one spot spreads out in the crowded bank. An SRAM
-       clock pin more than 0.35 ns ahead of the target gets delay cells of its own.
+     - Each branch, a gate's subtree, an ungated driver's tree or a ULPI leaf, is delayed until
+       its mean arrival meets the latest branch's. A gate's delay cells stand between the gate
+       and its driver, so that they stop with it. The ULPI trees are balanced alike. Cells are
+       legalized after each round, since a chain inserted at one spot spreads out in the crowded
+       bank. An SRAM clock pin more than 0.35 ns ahead of the target gets delay cells of its own.
    * - Routed trim
      - As above, with the target lowered to the latest branch that has no delay cells where that
-       lies under 3.30 ns. From run 35 on, a branch whose earliest sink lies 0.30 ns under the
-       target also steps up, as far as the window allows. Ahead of the trim, an early branch
-       without delay cells gets them as the tree stage inserts them, and a late branch that
-       resizing to ``sg13g2_buf_1`` cannot bring into the window loses its longest cells. The
-       functional final repair does both again on the shift repair's extraction, around the
-       mean of all core sinks, 0.14 ns to each side.
+       lies under 3.30 ns.
 
 Four repair stages follow the route, and the table gives their order. None of them moves a cell
 that it did not change, since each legalizes its new and resized cells with every other cell
@@ -1625,9 +1606,8 @@ buffers. Its reroute followed, no later stage timed the functional constraints, 
      - In a session of its own with the shift constraints, repairs hold with a margin of 0.10 ns
        on that placement, then routes the nets of both repairs in one pass.
    * - Functional final repair
-     - On the shift repair's extraction, adds, removes and resizes branch delay cells again,
-       repairs the functional setup by sizing and hold by buffers once more and routes the nets
-       that it changed.
+     - On the shift repair's extraction, repairs the functional setup by sizing and hold by
+       buffers once more and routes the nets that it changed.
    * - Shift final repair
      - On the functional final repair's extraction, in a session with the shift constraints,
        repairs hold once more with a margin of 0.05 ns and routes the nets that it changed.
@@ -1638,11 +1618,6 @@ wires. The incremental global route that the repairs used up to run 25 spent 80 
 the dense bank in runs 26 and 27 and stopped with GRT-0232 in run 26, so only the two final
 repairs, with their few changed nets, route incrementally. A last step times both modes, one
 session each, on the shift final repair's extraction.
-
-The shift repair's route can lengthen a short clock net in the crowded bank many times over. In
-a trial of the first trim on run 32's routed database, four trimmed branches came back 0.7 to
-1.2 ns late from that route, on gate output nets that had grown from 0.02 to 0.11 pF. The
-functional final repair therefore balances the branches once more on that extraction.
 
 The trim walks down the chain of delay cells below each gate and passes over the diodes that
 the route stage hangs on those nets. Up to run 28 a diode ended the walk, so the branch below
@@ -1662,13 +1637,11 @@ idle.
 
 The far ungated driver and the release counts of several root gates have sinks up to 1.3 mm from
 their driver, and run 29 signed off nine such clock pins at up to 186.9 ps of slew at the typical
-corner, against 150 ps. The functional repair gives each sink whose edge passes 0.17 ns at the
-slow corner and that lies over 250 um from its driver a copy of that driver beside it, fed from
+corner, against 150 ps. The functional repair gives each sink whose edge passes 0.20 ns at the
+slow corner and that lies over 600 um from its driver a copy of that driver beside it, fed from
 the driver's own input. Sinks within 300 um of each other share a copy, and the diodes beside them
-move with them. A driver whose every sink is far moves to its first group itself. The sinks keep
-their depth in the tree, and the long wire now ends at the copy's input. The distance was 600 um
-and the slew 0.20 ns up to run 31, which passed over the five slow pins of run 32 and the three of
-run 34 (151.07 ps at the typical corner, 0.205 ns at the slow corner).
+move with them. The sinks keep their depth in the tree, and the long wire now ends at the copy's
+input.
 
 A hold buffer goes in beside its driver, so one ahead of an SRAM input drives the whole route to
 the macro. Run 29's final repair left ``u_split_a``'s A_REN at 0.791 ns of slew behind such a
@@ -1677,6 +1650,18 @@ from the pin, on its driver's side, before it legalizes.
 
 The sized buffers also carry the core clock to the test muxes, which moves the ULPI domains'
 launch in shift mode, and the shift repair above answers that.
+
+The fourth idle attempt changed this tree and was not adopted. It merged the leaves above the
+gates to the fanout limit and sized them down (run 32), and in run 35 it also gave the release
+counts beside their gates a driver of their own and balanced the routed tree in both functional
+repairs, adding, removing and resizing delay cells and routing again the clock nets that a
+repair's route had detoured. It meets the idle limit, but every routed change to the delay cells
+in the crowded bank is routed after the rest, and those routes came back many times longer than
+the route stage's. In run 35 the 105 um output net of ``u_split_tracker_a.u_mem_gate`` extracted
+at 0.021 pF after the route stage and at 0.388 and 0.390 pF after the shift repair's and the
+final repair's routes, and its branch arrived at 5.67 ns. The record is
+runs/35_release_counts_routed_trim.rst. Balancing the tree before the detailed route, on the
+global route's parasitics, would leave no such change to the routed bank, and is the next step.
 
 8.8 Clock report
 ----------------

@@ -47,9 +47,8 @@ set balance_stages {
   {sg13g2_buf_1          0.14}
 }
 set balance_drive_cell    sg13g2_buf_4
-set branch_driver_cell    sg13g2_buf_2
+set branch_driver_cell    sg13g2_buf_16
 set gate_driver_cell      sg13g2_buf_8
-set bank_leaf_cell        sg13g2_buf_4
 set bank_reach            200
 set test_mux_cell         sg13g2_mux2*
 

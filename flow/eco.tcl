@@ -254,6 +254,46 @@ puts "eco: $count SRAM outputs buffered"
 # Clock gates with late enables
 # ----------------------------------------------------------------------------
 
+# A gate's delay cells hang below it, in a chain from its output, and the others stand ahead
+# of the branch's root. The route stage's diodes hang on some of those nets too and are passed
+# over. Counted as loads, they hid the delay cell below u_split_tracker_a.u_mem_gate, whose
+# branch then set the trim's target at 3.839 ns.
+proc branch_delay_cells {kind root} {
+  global antenna_diode
+  set inst  [[ord::get_db_block] findInst $root]
+  set cells {}
+  if {$kind eq "gate"} {
+    set net [[$inst findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isInputSignal] && [[[$net_iterm getInst] getMaster] getName] ne $antenna_diode} {
+          lappend loads [$net_iterm getInst]
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] != 1 || ![string match clock_balance_* [$load getName]] ||
+          [string match clock_balance_drive_* [$load getName]]} {
+        break
+      }
+      lappend cells $load
+      set net [[$load findITerm X] getNet]
+    }
+    return $cells
+  }
+  set input [$inst findITerm A]
+  while {$input ne "NULL"} {
+    set driver [driver_of $input]
+    if {$driver eq "NULL" || ![string match clock_balance_* [$driver getName]] ||
+        [string match clock_balance_drive_* [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set input [$driver findITerm A]
+  }
+  return $cells
+}
+
 # A bank gate takes its clock next to the root, about 1.7 ns ahead of the flops that launch
 # its enable, and the crossbar's output gates decode their enables through over 6 ns of logic.
 # Run 29 ended with -0.291 ns at one such gate after every sizing repair. Where an enable
@@ -264,6 +304,7 @@ puts "eco: $count SRAM outputs buffered"
 # place in the bank. All cells are inserted before the first resize, since insert_buffer stops
 # with EST-0104 after replace_cell.
 set late_enable_ns   -0.5
+set delay_cell_order {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 set out [open [stage_report eco gate_delays.rpt] w]
 set moves {}
@@ -336,14 +377,9 @@ puts "eco: $count clock gate delay cells moved ahead of the gate"
 # nine of their clock pins at up to 186.9 ps of slew at the typical corner, against 150 ps.
 # Each far sink with a slow clock edge moves to a copy of its driver placed beside it and fed
 # from the driver's own input, so that the sinks keep their depth in the tree while the long
-# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy, and a driver
-# whose every sink is far moves to the first group itself. The tree's own buffers stay on their
-# driver. Run 32's sign-off found five clock pins at up to 174.8 ps at the typical corner, 282
-# to 472 um from their drivers with 0.247 to 0.345 ns of slew at the slow corner, so the
-# distance is 250 um. Run 34's sign-off found three more at 151.07 ps at the typical corner,
-# whose edges read 0.205 ns at the slow corner on the final extraction, so the slew is 0.17 ns.
-set far_sink_slew_ns  0.17
-set far_sink_um       250
+# wire moves ahead of a buffer. Sinks within 300 um of each other share one copy.
+set far_sink_slew_ns  0.20
+set far_sink_um       600
 set far_group_um      300
 
 proc manhattan_um {a b} {
@@ -369,9 +405,6 @@ foreach driver [$block getInsts] {
       continue
     }
     incr loads
-    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
-      continue
-    }
     set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set slew [get_property $pin slew_max]
     set spot [[$iterm getInst] getLocation]
@@ -380,7 +413,7 @@ foreach driver [$block getInsts] {
       lappend sinks [list $iterm $spot $far $slew]
     }
   }
-  if {[llength $sinks] == 0} {
+  if {[llength $sinks] == 0 || [llength $sinks] >= $loads} {
     continue
   }
 
@@ -397,24 +430,6 @@ foreach driver [$block getInsts] {
     }
     if {!$placed} {
       lappend groups [list $sink]
-    }
-  }
-
-  if {[llength $sinks] >= $loads} {
-    set group  [lindex $groups 0]
-    set groups [lrange $groups 1 end]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      incr sum_x [lindex $sink 1 0]
-      incr sum_y [lindex $sink 1 1]
-    }
-    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $driver setPlacementStatus PLACED
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      puts $out [format "%-24s %-48s from %-48s %6.0f um slew %6.3f" "driver moved" \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$driver getName] [lindex $sink 2] [lindex $sink 3]]
     }
   }
 
@@ -467,15 +482,6 @@ foreach driver [$block getInsts] {
 }
 close $out
 puts "eco: $count far clock sink groups on a driver of their own"
-
-# ----------------------------------------------------------------------------
-# Branches beyond the trim's reach
-# ----------------------------------------------------------------------------
-
-# Run 32 signed off the 35 flops below u_descriptor_cache3.u_directory.g_entry[6] at 2.356 ns,
-# 0.55 ns ahead of the latest, in a branch that the tree stage had left without delay cells
-lassign [reach_branches clk_core [stage_report eco clock_reach.rpt]] inserted removed
-puts "eco: $inserted clock delay cells added to branches without any, $removed removed from late branches"
 
 # The new cells are legalized here, so that the clock sizing and the trim below read their
 # wires from legal places. A trial placed a moved delay cell at its gate, and the legalization
@@ -534,9 +540,111 @@ puts "eco: $count clock buffers sized up"
 # Clock branch trim
 # ----------------------------------------------------------------------------
 
-# This trim reads the route stage's extraction, and the functional final repair trims again on
-# the shift repair's, after both repairs have rerouted their nets
-puts "eco: [trim_branches clk_core [stage_report eco clock_trim.rpt]] clock delay cells resized"
+# The tree stage balanced the core clock's branches on placement estimates, and the routed
+# clock wires spread the branch means by up to 0.67 ns at the slow corner. The delay cells
+# ahead of each branch are resized here, one step at a time, until the branch mean lies within
+# the window around the target. The target stays 0.2 ns under the specification's insertion
+# bound of 3.5 ns, which leaves the spread inside a branch and the rerouted cells their margin,
+# or lower where the routed tree allows.
+# A branch of a few hundred sinks spreads by up to 0.3 ns, so a branch whose latest sink passes
+# 3.45 ns also steps down, as far as the window's lower edge allows.
+set trim_target_ns    3.30
+set trim_above_ns     0.08
+set trim_below_ns     0.20
+set trim_latest_ns    3.45
+set trim_sizes        $delay_cell_order
+
+proc pins_latest {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc pins_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc trim_branches {clock file} {
+  global clock_branch trim_target_ns trim_above_ns trim_below_ns trim_latest_ns trim_sizes
+  set out  [open $file w]
+  clock_branches $clock
+
+  # A branch without delay cells cannot move, so the target comes down to the latest of those
+  # where the routed tree lies well below the bound
+  set fixed 0.0
+  foreach key [array names clock_branch] {
+    lassign [split $key ,] kind root
+    if {[llength [branch_delay_cells $kind $root]] == 0} {
+      set fixed [expr {max($fixed, [branch_mean $clock_branch($key)])}]
+    }
+  }
+  set target [expr {$fixed > 0.0 ? min($trim_target_ns, $fixed) : $trim_target_ns}]
+  set high   [expr {$target + $trim_above_ns}]
+  set low    [expr {$target - $trim_below_ns}]
+  puts $out [format "target %.3f ns, the latest branch without delay cells %.3f ns" $target $fixed]
+  set swaps 0
+  foreach key [lsort [array names clock_branch]] {
+    lassign [split $key ,] kind root
+    set pins {}
+    foreach sink $clock_branch($key) {
+      set iterm [lindex $sink 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set mean   [pins_mean $pins]
+    set latest [pins_latest $pins]
+    if {$mean > $high || $latest > $trim_latest_ns} {
+      set step -1
+    } elseif {$mean < $low} {
+      set step 1
+    } else {
+      continue
+    }
+    set start  $mean
+    set first  $latest
+    set cells  [branch_delay_cells $kind $root]
+    set before [lmap cell $cells {[$cell getMaster] getName}]
+
+    # A step that would carry the mean past the far side of the window is taken back
+    set moved 1
+    while {$moved && ($step < 0 ? ($mean > $high || $latest > $trim_latest_ns) : $mean < $low)} {
+      set moved 0
+      foreach cell $cells {
+        set master [[$cell getMaster] getName]
+        set index  [lsearch -exact $trim_sizes $master]
+        set next   [expr {$index + $step}]
+        if {$index < 0 || $next < 0 || $next >= [llength $trim_sizes]} {
+          continue
+        }
+        replace_cell [get_cells [$cell getName]] [lindex $trim_sizes $next]
+        set now [pins_mean $pins]
+        if {($step < 0 && $now < $low) || ($step > 0 && $now > $high)} {
+          replace_cell [get_cells [$cell getName]] $master
+          continue
+        }
+        set mean   $now
+        set latest [pins_latest $pins]
+        set moved  1
+        incr swaps
+        if {$step < 0 ? ($mean <= $high && $latest <= $trim_latest_ns) : $mean >= $low} {
+          break
+        }
+      }
+    }
+    puts $out [format "%-5s %-72s sinks %5d mean %6.3f to %6.3f  latest %6.3f to %6.3f  %s to %s" $kind $root \
+      [llength $pins] $start $mean $first $latest $before [lmap cell $cells {[$cell getMaster] getName}]]
+  }
+  puts $out "$swaps cells resized"
+  close $out
+  puts "eco: $swaps clock delay cells resized"
+}
+
+trim_branches clk_core [stage_report eco clock_trim.rpt]
 clock_summary [stage_report eco clocks_trim.rpt]
 timing_summary [stage_report eco timing_trim.rpt]
 

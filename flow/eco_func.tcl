@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The first repair reads the route stage's extraction and estimates the nets that it changes,
 # and the route of both repairs moves those nets again. In a trial of the two repairs on the
@@ -23,7 +22,7 @@ set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Setup and hold repair
 # ----------------------------------------------------------------------------
 
 set snapshot [placement_snapshot]
@@ -41,53 +40,6 @@ set_corner_rc
 estimate_parasitics -placement
 read_corner_spef $build/eco_shift/eco_shift.spef
 timing_summary [stage_report eco_func timing_before.rpt]
-
-# ----------------------------------------------------------------------------
-# Clock branch trim
-# ----------------------------------------------------------------------------
-
-# The first trim read the route stage's extraction, and the route of both repairs moved the
-# clock wires again. Run 34's final core clock spread over 1.015 ns, against 0.857 ns after
-# that trim. The trim runs again here on the shift repair's extraction, around the tree's mean,
-# ahead of the repairs, which then see the clock arrivals that sign-off times.
-clock_summary [stage_report eco_func clocks_before.rpt]
-
-# A netlist edit outside the resizer leaves parasitics that its next step refuses (EST-0104)
-# while the incremental route is open, so after each group of edits the parasitics are read
-# anew, with placement estimates on the changed clock nets in place of their old extraction
-proc read_parasitics {names} {
-  global build
-  estimate_parasitics -placement
-  read_corner_spef $build/eco_shift/eco_shift.spef
-  set block [ord::get_db_block]
-  foreach name [lsort -unique $names] {
-    if {[$block findNet $name] ne "NULL"} {
-      est::estimate_parasitic_net [get_nets $name]
-    }
-  }
-}
-
-set detour_limit_pf 0.05
-puts "eco_func: [detoured_clock_nets clk_core $detour_limit_pf [stage_report eco_func clock_detours.rpt]] clock nets rerouted"
-read_parasitics $detoured_nets
-
-lassign [reach_branches clk_core [stage_report eco_func clock_reach.rpt] 1] inserted removed
-puts "eco_func: $inserted clock delay cells added to branches without any, $removed removed from late branches"
-puts "eco_func: [trim_branches clk_core [stage_report eco_func clock_trim.rpt] 1] clock delay cells resized"
-clock_summary [stage_report eco_func clocks_trim.rpt]
-
-set changed_nets [concat [lmap net $reach_merged_nets {$net getName}] $detoured_nets]
-foreach inst [$block getInsts] {
-  if {[string match clock_balance_* [$inst getName]] && ![dict exists $snapshot [$inst getName]]} {
-    lappend changed_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
-  }
-}
-read_parasitics $changed_nets
-clock_summary [stage_report eco_func clocks_estimated.rpt]
-
-# ----------------------------------------------------------------------------
-# Setup and hold repair
-# ----------------------------------------------------------------------------
 
 # As in the first repair, the board-driven ULPI data inputs stay out of the setup repair, and
 # rebuffering stops on a routed database (RSZ-0074), so setup is repaired by sizing alone
