@@ -16,7 +16,8 @@ sign-off run ends SIGNOFF OPEN with 27 checks passed. It meets setup and hold in
 every corner and every clock tree limit. Open are two `tool:` rows, the bidirectional pads' load
 (electrical) and the top-layer rule (routing), each with an own check standing in that passes,
 and two misses, the idle power ratio (0.166 against 0.15) and utilization (56.7% against 55%).
-A fourth idle attempt, which changes the clock tree, follows the release on main (section 2).
+A fourth idle attempt met the idle limit but not the clock tree limits, so it is not adopted, and
+main rebuilds release 1.0 (section 2).
 
 ## 1. Targets and results
 
@@ -70,18 +71,20 @@ counts the pin's own input capacitance (0.36 to 0.39 pF) into the load that the 
 which the cell's tables already contain. The output pads at the same 10 pF read 10.000 pF and
 pass. The own check pad-load stands in (runs/31_clean_rebuild_pad_load.rst).
 
-On main after release 1.0, a fourth idle attempt merges the leaves above the gates to the fanout
-limit and sizes them down (commit cce598d, runs/32_bank_leaves.rst). Run 32 built it from an
-empty build folder. It meets the idle limit, at 0.133 at typical and 0.136 at slow, and setup
-(+0.062 ns) and hold (+0.053 ns) in both modes. Its tree misses two limits. Five register clock
-pins reach 174.8 ps of slew at typical against 150 ps, which fails the sign-off, and the own clock
-report reads 0.899 ns of core skew against 0.6 ns, between an early gated branch of the bank that
-has no delay cells and late release counts. Commits c94dbce and e1524d7 extend the functional
-repair's far sink rule to the slow pins. Run 34 of e1524d7, resumed from run 32's route stage,
-measures idle at 0.134 and 0.136 and brings the slew to 3 pins at 151.1 ps, but moving the far
-drivers widens the core skew to 1.015 ns and the insertion to 3.505 ns. Run 34's misses stand in
-signoff/pending for main's head. The tree must be balanced again before the fourth attempt can
-be released (runs/32_bank_leaves.rst, section 7).
+After release 1.0, a fourth idle attempt merged the leaves above the gates to the fanout limit
+and sized them down (commit cce598d, runs/32_bank_leaves.rst). Run 32 built it from an empty
+build folder and met the idle limit, at 0.133 at typical and 0.136 at slow, with setup and hold
+met, but five clock pins reached 174.8 ps of slew against 150 ps and the own clock report read
+0.899 ns of core skew. Run 34 moved the far sinks' drivers and read 1.015 ns. Run 35 gave the
+release counts beside their gates drivers of their own and balanced the routed tree in both
+functional repairs (commits 8970b05 to be633fc, runs/35_release_counts_routed_trim.rst). Every
+routed change to a delay cell in the crowded gate bank was routed again after the other nets and
+came back up to 18 times longer, so the core clock reached 5.719 ns and the final repair's
+extraction read -0.347 ns of setup and -0.879 ns of hold. Run 35 then stopped in the shift final
+repair on an OpenROAD error in its antenna report (ODB-0269). The attempt is therefore not
+adopted. Commit ad431a8 returns every build input to commit 3ce4a1f, and `make -n signoff` on
+run 31's build folder redoes no stage, so main rebuilds release 1.0. Balancing the tree on the
+global route's parasitics, before the detailed route, is the next step.
 
 Changed in run 30, each asked for by a miss of run 29: the two crossbar upstream output gates,
 whose enables missed setup by over 0.5 ns, take their largest branch delay cell ahead of their
@@ -118,11 +121,13 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   their board load (40 pins at 10.36 to 10.39 pF against 10 pF). This is a `tool:` row, and the
   own check pad-load stands in, which finds 10.000 pF on every pin at every corner in run 31.
 - Idle power is 16.6% of full load at typical and 16.9% at slow in runs 30 and 31 (run 29: 16.3%
-  and 16.6%), against 15% (run 25: 33.3% and 33.8%), after three attempts. The leaf buffers above
-  the gates draw 1.047 mW of the 2.598 mW idle figure (runs/30_power_breakdown.rpt), which the
-  fourth attempt on main addresses.
+  and 16.6%), against 15% (run 25: 33.3% and 33.8%), after four attempts. The leaf buffers above
+  the gates draw 1.047 mW of the 2.598 mW idle figure (runs/30_power_breakdown.rpt). The fourth
+  attempt, which sized them down, met the limit but not the clock tree limits and is not adopted.
 - Utilization is 56.7% in runs 30 and 31 against at most 55%, on the fixed die of the freeze
-  (run 25: 55.8%). No attempt to lower it has been made since run 25.
+  (run 25: 55.8%), and 52% after global placement. Reaching 55% needs 54,700 um2 less standard-cell
+  area, while the buffers for the fanout limit, the clock trees and hold repair take 47,804,
+  52,327 and 35,272 um2 in run 31. No attempt to lower it has been made since run 25.
 - The routing check's top-layer rule counts the chip pins on the bond pads in TopMetal2, again
   with signoff 1.6d in runs 29 to 31. This is a `tool:` row, and the own check route-layers stands in.
 - The size is 39,466 logic cells at FIFO_DEPTH 16, against the corrected plan of about 38,000.
@@ -242,5 +247,5 @@ the GDS with seal ring and fill, a LEF abstract, Liberty models at the slow, typ
 corners, the netlist with and without supply pins, SPEF at the three RC corners and the SDC of
 both modes. The pad list is doc/pad_list.rst, and the clock report is runs/30_clock_report.rpt,
 which run 31 repeats. Runs 25, 29 and 30, the earlier complete runs, are recorded in runs/ and are
-not released. Commits after 3ce4a1f change the clock tree and the functional repair (section 2),
-so main's head does not rebuild the release.
+not released. Main's build inputs equal those of 3ce4a1f again from commit ad431a8 on, so
+`make signoff` on main rebuilds the release (section 2).
