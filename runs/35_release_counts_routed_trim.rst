@@ -115,7 +115,8 @@ the final repair's extraction, and the 35 flops below
    Error: eco_final.tcl, 69 ODB-0269
 
 The file name is corrupt inside OpenROAD's antenna report after a diode repair in the same
-session. The fault was not pursued, since the database before it already missed setup, hold and
+session. Global routes of the trials and of run 35 also wrote congestion reports under corrupt
+names into the folder they ran from. The fault was not pursued, since the database before it already missed setup, hold and
 the clock limits. The same step stands in release 1.0's flow, where run 31 repaired one antenna
 violation at this stage and wrote the report.
 
