@@ -125,7 +125,7 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   the gates draw 1.047 mW of the 2.598 mW idle figure (runs/30_power_breakdown.rpt). The fourth
   attempt, which sized them down, met the limit but not the clock tree limits and is not adopted.
 - Utilization is 56.7% in runs 30 and 31 against at most 55%, on the fixed die of the freeze
-  (run 25: 55.8%), and 52% after global placement. Reaching 55% needs 54,700 um2 less standard-cell
+  (run 25: 55.8%), and 51.6% after global placement. Reaching 55% needs 54,700 um2 less standard-cell
   area, while the buffers for the fanout limit, the clock trees and hold repair take 47,804,
   52,327 and 35,272 um2 in run 31. No attempt to lower it has been made since run 25.
 - The routing check's top-layer rule counts the chip pins on the bond pads in TopMetal2, again
