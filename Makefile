@@ -172,15 +172,15 @@ $(ECO_DB): $(ROUTE_DB) $(call stamp,eco,route,flow/eco.tcl flow/routed_repair.tc
 	$(call openroad_stage,eco)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_SHIFT_DB): $(ECO_DB) $(call stamp,eco_shift,eco,flow/eco_shift.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
+$(ECO_SHIFT_DB): $(ECO_DB) $(call stamp,eco_shift,eco,flow/eco_shift.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
 	$(call openroad_stage,eco_shift)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) $(SDC))
+$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) $(SDC))
 	$(call openroad_stage,eco_func)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_FINAL_DB): $(ECO_FUNC_DB) $(call stamp,eco_final,eco_func,flow/eco_final.tcl flow/routed_repair.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
+$(ECO_FINAL_DB): $(ECO_FUNC_DB) $(call stamp,eco_final,eco_func,flow/eco_final.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
 	$(call openroad_stage,eco_final)
 	@cat $(@D)/reports/timing.rpt
 

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
 
 # The shift repair meets hold on estimates of the nets that its own route then lays out, and the
 # functional repair after it reads the functional constraints alone. In a trial with a shift
@@ -32,9 +33,7 @@ set snapshot [placement_snapshot]
 remove_fillers
 
 # As in the functional repair, the database holds global routes, which the router must follow
-foreach layer [array names route_adjustment] {
-  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
-}
+set_repair_route_adjustment
 global_route -start_incremental -allow_congestion
 
 set_corner_rc
@@ -67,14 +66,7 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route -output_drc [stage_report eco_final drc.rpt] -output_maze $build/eco_final/maze.log -verbose 1
   incr round
 }
-# OpenROAD can corrupt the report's file name after a diode repair in the same session (ODB-0269),
-# so a report that cannot be written falls back to the count of violations alone
-if {[catch {check_antennas -report_file [stage_report eco_final antennas.rpt]} message]} {
-  set antenna_violations [check_antennas]
-  set out [open [stage_report eco_final antennas.rpt] w]
-  puts $out "antenna violations $antenna_violations, marker report not written: $message"
-  close $out
-}
+write_antenna_report [stage_report eco_final antennas.rpt]
 
 # ----------------------------------------------------------------------------
 # Reports

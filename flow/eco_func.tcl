@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
 
 # The first repair reads the route stage's extraction and estimates the nets that it changes,
 # and the route of both repairs moves those nets again. In a trial of the two repairs on the
@@ -31,14 +32,14 @@ remove_fillers
 # The shift repair's database holds global routes, and the sizing moves of repair_timing then
 # stop the session with signal 11 in the global router's dirty-net callback unless the router
 # follows the changes incrementally
-foreach layer [array names route_adjustment] {
-  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
-}
+set_repair_route_adjustment
 global_route -start_incremental -allow_congestion
 
 set_corner_rc
 estimate_parasitics -placement
+set estimates [wire_capacitances]
 read_corner_spef $build/eco_shift/eco_shift.spef
+set extracted [wire_capacitances]
 timing_summary [stage_report eco_func timing_before.rpt]
 
 # As in the first repair, the board-driven ULPI data inputs stay out of the setup repair, and
@@ -63,9 +64,14 @@ puts "eco_func: [destroy_changed_wires $snapshot] cells new, resized or moved"
 # Route
 # ----------------------------------------------------------------------------
 
-# The changes are few, so the incremental route takes only their nets, and the detailed route
-# only the nets without wires
+# The changes are few, so the incremental route takes only their nets. The incremental route
+# keeps the guides of nets whose wires go without a change of their cells, so the detoured
+# nets are taken off after it, and a whole global route takes every net without wires. The
+# detailed route takes only those.
 global_route -end_incremental -allow_congestion -congestion_report_file [stage_report eco_func congestion.rpt]
+set detoured [destroy_detoured_wires $estimates $extracted [stage_report eco_func detours.rpt]]
+puts "eco_func: $detoured detoured nets taken off"
+global_route -congestion_iterations 50 -allow_congestion
 
 filler_placement $filler_cells
 detailed_route -output_drc [stage_report eco_func drc.rpt] -output_maze $build/eco_func/maze.log -verbose 1
@@ -79,7 +85,7 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route -output_drc [stage_report eco_func drc.rpt] -output_maze $build/eco_func/maze.log -verbose 1
   incr round
 }
-check_antennas -report_file [stage_report eco_func antennas.rpt]
+write_antenna_report [stage_report eco_func antennas.rpt]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
 
 # The repair on the routed database sizes clock buffers and trims branch delay cells against
 # the functional constraints. Those buffers also carry the core clock to the test muxes, so in
@@ -34,7 +35,9 @@ set snapshot [placement_snapshot]
 # Nets without wires take placement estimates, and every other net the route's extraction
 set_corner_rc
 estimate_parasitics -placement
+set estimates [wire_capacitances]
 read_corner_spef $build/route/route.spef
+set extracted [wire_capacitances]
 timing_summary [stage_report eco_shift timing_before.rpt]
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_shift hold_paths_before.rpt]
 
@@ -47,14 +50,15 @@ puts "eco_shift: [place_sram_hold_buffers $snapshot] hold buffers moved beside t
 legalize_changed $snapshot
 puts "eco_shift: [destroy_changed_wires $snapshot] cells new, resized or moved"
 
-# Every net is routed globally again in place of the incremental route, which spent over an
-# hour in its maze iterations on run 26's gate bank. Only nets without wires are routed again
-# in detail. Run 28's full route here ended with overflow after 50 iterations (GRT-0116), so
-# the route goes on with overflow, since the detailed route takes the few overflowing edges and
-# must end clean.
-foreach layer [array names route_adjustment] {
-  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
-}
+set detoured [destroy_detoured_wires $estimates $extracted [stage_report eco_shift detours.rpt]]
+puts "eco_shift: $detoured detoured nets taken off"
+
+# The global route takes every net without wires, here those of both repairs and the detoured
+# ones, and the detailed route only those. The incremental route spent over an hour in its maze
+# iterations on run 26's gate bank, so the global route runs whole. Run 28's route here ended
+# with overflow after 50 iterations (GRT-0116), so the route goes on with overflow, since the
+# detailed route takes the few overflowing edges and must end clean.
+set_repair_route_adjustment
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file [stage_report eco_shift congestion.rpt]
 
@@ -77,7 +81,7 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route -output_drc [stage_report eco_shift drc.rpt] -output_maze $build/eco_shift/maze.log -verbose 1
   incr round
 }
-check_antennas -report_file [stage_report eco_shift antennas.rpt]
+write_antenna_report [stage_report eco_shift antennas.rpt]
 
 # ----------------------------------------------------------------------------
 # Reports
