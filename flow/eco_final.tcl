@@ -48,36 +48,6 @@ puts "eco_final: [place_sram_hold_buffers $snapshot] hold buffers moved beside t
 legalize_changed $snapshot
 puts "eco_final: [destroy_changed_wires $snapshot] cells new, resized or moved"
 
-# ----------------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------------
-
-global_route -end_incremental -allow_congestion -congestion_report_file [stage_report eco_final congestion.rpt]
-
-filler_placement $filler_cells
-detailed_route -output_drc [stage_report eco_final drc.rpt] -output_maze $build/eco_final/maze.log -verbose 1
-
-set round 0
-while {[check_antennas] > 0 && $round < 2} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1
-  global_route -congestion_iterations 50 -allow_congestion
-  filler_placement $filler_cells
-  detailed_route -output_drc [stage_report eco_final drc.rpt] -output_maze $build/eco_final/maze.log -verbose 1
-  incr round
-}
-write_antenna_report [stage_report eco_final antennas.rpt]
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-save_stage eco_final
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco_final/eco_final.spef
-read_corner_spef $build/eco_final/eco_final.spef
-timing_summary [stage_report eco_final timing.rpt]
-report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_final hold_paths.rpt]
-report_design_area > [stage_report eco_final area.rpt]
+# The route runs in a session of its own (route_repair.tcl)
+timing_summary [stage_report eco_final timing_repaired.rpt]
+write_db $build/eco_final/repaired.odb

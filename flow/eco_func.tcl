@@ -61,41 +61,12 @@ legalize_changed $snapshot
 puts "eco_func: [destroy_changed_wires $snapshot] cells new, resized or moved"
 
 # ----------------------------------------------------------------------------
-# Route
+# Detoured nets
 # ----------------------------------------------------------------------------
 
-# The changes are few, so the incremental route takes only their nets. The incremental route
-# keeps the guides of nets whose wires go without a change of their cells, so the detoured
-# nets are taken off after it, and a whole global route takes every net without wires. The
-# detailed route takes only those.
-global_route -end_incremental -allow_congestion -congestion_report_file [stage_report eco_func congestion.rpt]
 set detoured [destroy_detoured_wires $estimates $extracted [stage_report eco_func detours.rpt]]
 puts "eco_func: $detoured detoured nets taken off"
-global_route -congestion_iterations 50 -allow_congestion
 
-filler_placement $filler_cells
-detailed_route -output_drc [stage_report eco_func drc.rpt] -output_maze $build/eco_func/maze.log -verbose 1
-
-set round 0
-while {[check_antennas] > 0 && $round < 2} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1
-  global_route -congestion_iterations 50 -allow_congestion
-  filler_placement $filler_cells
-  detailed_route -output_drc [stage_report eco_func drc.rpt] -output_maze $build/eco_func/maze.log -verbose 1
-  incr round
-}
-write_antenna_report [stage_report eco_func antennas.rpt]
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-save_stage eco_func
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco_func/eco_func.spef
-read_corner_spef $build/eco_func/eco_func.spef
-timing_summary [stage_report eco_func timing.rpt]
-report_design_area > [stage_report eco_func area.rpt]
+# The route runs in a session of its own (route_repair.tcl)
+timing_summary [stage_report eco_func timing_repaired.rpt]
+write_db $build/eco_func/repaired.odb

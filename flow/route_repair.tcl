@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# route_repair.tcl
+# Route of a repair stage in a session of its own
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
+
+# The repair's own session keeps an incremental global route, whose usage counts every routed
+# net. Routed there, run 37's functional final repair tripled the wire of nets whose cells it had
+# only resized, where a fresh global route, as in the shift repair, takes only the nets without
+# wires and lays them out straight.
+set stage $::env(ROUTE_STAGE)
+set mode  $::env(ROUTE_MODE)
+
+read_libraries
+read_db $build/$stage/repaired.odb
+if {$mode eq "shift"} {
+  read_sdc $root/constraints/shift.sdc
+  source $platform/setRC.tcl
+} else {
+  read_constraints
+}
+set_routing_layers -signal $signal_layers
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set_repair_route_adjustment
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file [stage_report $stage congestion.rpt]
+
+filler_placement $filler_cells
+detailed_route -output_drc [stage_report $stage drc.rpt] -output_maze $build/$stage/maze.log -verbose 1
+
+set round 0
+while {[check_antennas] > 0 && $round < 2} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1
+  global_route -congestion_iterations 50 -allow_congestion
+  filler_placement $filler_cells
+  detailed_route -output_drc [stage_report $stage drc.rpt] -output_maze $build/$stage/maze.log -verbose 1
+  incr round
+}
+write_antenna_report [stage_report $stage antennas.rpt]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+save_stage $stage
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/$stage/$stage.spef
+read_corner_spef $build/$stage/$stage.spef
+timing_summary [stage_report $stage timing.rpt]
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report $stage hold_paths.rpt]
+report_design_area > [stage_report $stage area.rpt]
