@@ -58,6 +58,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 puts "eco_func: [place_sram_hold_buffers $snapshot] hold buffers moved beside their SRAM pins"
 legalize_changed $snapshot
+set restored [restore_moved_resizes $snapshot]
+puts "eco_func: $restored resized cells moved far take their former size and place"
+if {$restored > 0} {
+  legalize_changed $snapshot
+}
 puts "eco_func: [destroy_changed_wires $snapshot] cells new, resized or moved"
 
 # ----------------------------------------------------------------------------
