@@ -26,6 +26,35 @@ set_max_fanout $max_fanout [current_design]
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 
+# Where the rows are full, the legalization moves a cell that the repair made larger to the
+# nearest free sites. Run 37's functional final repair moved an sg13g2_nor3_2 102 um, and the
+# nets on both sides of it doubled. Such a cell takes its former size and place back.
+set resize_move_um 10
+
+proc restore_moved_resizes {snapshot} {
+  global resize_move_um
+  set limit    [ord::microns_to_dbu $resize_move_um]
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      continue
+    }
+    lassign [dict get $snapshot $name] master x y
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) <= $limit} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    incr restored
+  }
+  return $restored
+}
+
 set snapshot [placement_snapshot]
 remove_fillers
 
