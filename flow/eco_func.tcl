@@ -71,6 +71,92 @@ read_corner_spef $build/eco_shift/eco_shift.spef
 set extracted [wire_capacitances]
 timing_summary [stage_report eco_func timing_before.rpt]
 
+# ----------------------------------------------------------------------------
+# Slow clock edges
+# ----------------------------------------------------------------------------
+
+# The routes of the earlier repairs leave a few clock pins of flops, latches, gates and SRAMs
+# past the specification's 150 ps at the typical corner, which run 37 read at a lockup latch
+# (238 ps) and in ua's transmit storage. A clock buffer with such a pin past 0.17 ns at the slow
+# corner takes the next size, and one of the largest size gets a copy beside those pins, fed
+# from its own input, whose place the legalization below settles.
+set clock_edge_ns    0.17
+set clock_edge_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_edge_pins  {CLK GATE_N A_CLK}
+
+set slow_sinks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $clock_edge_pins} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $clock_edge_ns} {
+        lappend sinks [list $iterm $slew]
+      }
+    }
+  }
+  if {$driver ne "NULL" && [llength $sinks] > 0 &&
+      [lsearch -exact $clock_edge_sizes [[[$driver getInst] getMaster] getName]] >= 0} {
+    dict set slow_sinks [[$driver getInst] getName] $sinks
+  }
+}
+
+set out [open [stage_report eco_func clock_edges.rpt] w]
+set count 0
+set resizes {}
+dict for {name sinks} $slow_sinks {
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  set index  [lsearch -exact $clock_edge_sizes $master]
+  set worst  [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  if {$index < [llength $clock_edge_sizes] - 1} {
+    lappend resizes [list $name [lindex $clock_edge_sizes [expr {$index + 1}]]]
+    puts $out [format "%-64s %-14s to %-14s sink slew %6.3f" $name $master \
+      [lindex $clock_edge_sizes [expr {$index + 1}]] $worst]
+    continue
+  }
+  set net   [[$driver findITerm X] getNet]
+  set input [[$driver findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [[[lindex $sink 0] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set copy_name clock_edge_[incr count]
+  set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block ${copy_name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $copy_net
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $copy setPlacementStatus PLACED
+  foreach changed [list $net $input] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  puts $out [format "%-64s %-14s copy %-14s for %d sinks, sink slew %6.3f" $name $master $copy_name \
+    [llength $sinks] $worst]
+}
+foreach resize $resizes {
+  replace_cell [get_cells [lindex $resize 0]] [lindex $resize 1]
+}
+close $out
+puts "eco_func: [llength $resizes] clock buffers sized up, $count copied beside slow sinks"
+
 # As in the first repair, the board-driven ULPI data inputs stay out of the setup repair, and
 # rebuffering stops on a routed database (RSZ-0074), so setup is repaired by sizing alone
 set final_setup_margin 0.10
