@@ -72,6 +72,104 @@ set extracted [wire_capacitances]
 timing_summary [stage_report eco_func timing_before.rpt]
 
 # ----------------------------------------------------------------------------
+# Clock gates with late enables
+# ----------------------------------------------------------------------------
+
+# As in the first repair, where a gate's enable misses setup by more than the bound, the
+# largest delay cell below the gate moves ahead of its clock pin, so that the gate takes its
+# clock later and its branch keeps its arrival. On the shift repair's extraction of run 37, the
+# enable of an up path output gate read -0.728 ns and four gates of a descriptor cache -0.365
+# to -0.423 ns, which the first repair's estimates had not shown. The moves come before the
+# first resize, since insert_buffer stops with EST-0104 after replace_cell.
+set late_enable_ns   -0.3
+set delay_cell_order {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc gate_delay_cells {gate} {
+  global antenna_diode
+  set cells {}
+  set net [[[ord::get_db_block] findInst $gate] findITerm GCLK]
+  set net [$net getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match clock_balance_* [$load getName]] ||
+        [string match clock_balance_drive_* [$load getName]]} {
+      break
+    }
+    lappend cells $load
+    set net [[$load findITerm X] getNet]
+  }
+  return $cells
+}
+
+set out [open [stage_report eco_func gate_delays.rpt] w]
+set moves {}
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name  [$inst getName]
+  set slack [get_property [get_pins $name/GATE] slack_max]
+  if {$slack eq "" || $slack == "INF" || $slack >= $late_enable_ns} {
+    continue
+  }
+  set largest ""
+  set rank    0
+  foreach cell [gate_delay_cells $name] {
+    set index [lsearch -exact $delay_cell_order [[$cell getMaster] getName]]
+    if {$index > $rank} {
+      set largest $cell
+      set rank    $index
+    }
+  }
+  if {$largest eq ""} {
+    puts $out [format "%-72s slack %7.3f  no delay cell to move" $name $slack]
+    continue
+  }
+  lappend moves [list $inst $largest]
+  puts $out [format "%-72s slack %7.3f  %s moves ahead of CLK" $name $slack [[$largest getMaster] getName]]
+}
+close $out
+
+set count 0
+foreach move $moves {
+  lassign $move inst cell
+  lassign [$cell getLocation] x y
+  set delay_name clock_gate_late_[incr count]
+  insert_buffer -buffer_cell [[$cell getMaster] getName] -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $delay_name -net_name ${delay_name}_net
+}
+
+# The moved cell leaves the chain below the gate, and its loads go to the gate's own net
+foreach move $moves {
+  set cell   [lindex $move 1]
+  set input  [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach net [list $input $output] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+puts "eco_func: $count clock gate delay cells moved ahead of the gate"
+
+# ----------------------------------------------------------------------------
 # Slow clock edges
 # ----------------------------------------------------------------------------
 
