@@ -34,16 +34,50 @@ set_repair_route_adjustment
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file [stage_report $stage congestion.rpt]
 
-filler_placement $filler_cells
-detailed_route -output_drc [stage_report $stage drc.rpt] -output_maze $build/$stage/maze.log -verbose 1
+# The detailed route may rip up the wires of a net that it was not asked to route and leave it
+# open (DRT-0206). Run 38's functional final repair left two such nets in the crossing of the
+# channels, at 7 and at 12 threads. The router names them on its standard output, which make
+# writes to the stage's route output, so each loses its wires and the route runs once more.
+proc route_details {stage} {
+  global build filler_cells
+  filler_placement $filler_cells
+  set failed [catch {detailed_route -output_drc [stage_report $stage drc.rpt] \
+    -output_maze $build/$stage/maze.log -verbose 1} message]
+  if {!$failed} {
+    return
+  }
+  if {![string match *DRT-0206* $message]} {
+    error $message
+  }
+  set file [open $build/$stage/${stage}_route.out]
+  set text [read $file]
+  close $file
+  set names [lsort -unique [lmap {line name} \
+    [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text] {set name}]]
+  if {[llength $names] == 0} {
+    error "route_details: DRT-0206 without a named net"
+  }
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route_repair: [llength $names] open nets routed again: $names"
+  remove_fillers
+  global_route -congestion_iterations 50 -allow_congestion
+  filler_placement $filler_cells
+  detailed_route -output_drc [stage_report $stage drc.rpt] -output_maze $build/$stage/maze.log -verbose 1
+}
+
+route_details $stage
 
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
   remove_fillers
   repair_antennas $antenna_diode -iterations 1
   global_route -congestion_iterations 50 -allow_congestion
-  filler_placement $filler_cells
-  detailed_route -output_drc [stage_report $stage drc.rpt] -output_maze $build/$stage/maze.log -verbose 1
+  route_details $stage
   incr round
 }
 write_antenna_report [stage_report $stage antennas.rpt]
