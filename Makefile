@@ -71,13 +71,6 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-# The functional and shift final repairs save their changes unrouted, and a session of its own
-# routes them, whose output goes to the stage's database and log
-define repair_route
-	ROUTE_STAGE=$(1) ROUTE_MODE=$(2) $(OPENROAD) -log $(@D)/$(1)_route.log flow/route_repair.tcl \
-	  > $(@D)/$(1)_route.out 2>&1 || { tail -20 $(@D)/$(1)_route.out; exit 1; }
-endef
-
 .PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco eco-shift eco-func eco-final final-timing gds \
         check-floorplan picture layout-picture clean bench mutants model early check-placed clock-power ci signoff
 
@@ -183,14 +176,12 @@ $(ECO_SHIFT_DB): $(ECO_DB) $(call stamp,eco_shift,eco,flow/eco_shift.tcl flow/ro
 	$(call openroad_stage,eco_shift)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/route_repair.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) $(SDC))
+$(ECO_FUNC_DB): $(ECO_SHIFT_DB) $(call stamp,eco_func,eco_shift,flow/eco_func.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) $(SDC))
 	$(call openroad_stage,eco_func)
-	$(call repair_route,eco_func,func)
 	@cat $(@D)/reports/timing.rpt
 
-$(ECO_FINAL_DB): $(ECO_FUNC_DB) $(call stamp,eco_final,eco_func,flow/eco_final.tcl flow/route_repair.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
+$(ECO_FINAL_DB): $(ECO_FUNC_DB) $(call stamp,eco_final,eco_func,flow/eco_final.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) constraints/shift.sdc)
 	$(call openroad_stage,eco_final)
-	$(call repair_route,eco_final,shift)
 	@cat $(@D)/reports/timing.rpt
 
 # Both modes timed again on the last extraction, one session each
