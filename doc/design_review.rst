@@ -400,13 +400,13 @@ RTL.
        7.4).
      - test=domain_reset, test=reset_cuts, test=chip_reset, and the setup and hold checks, which
        time the isolation's paths as core paths
-     - fixed in the RTL, the three runs pass (bench, commit e12b602). In run 36 no isolation flop
-       starts a failing setup endpoint of the functional final repair's extraction, whose misses
-       come from detoured nets (the record of run 36). Left untimed because harmless: the clear
-       arcs inside the port, which land within the 16-cycle hold while the isolation masks every
-       output that they can change, the receive head and register read data, read only with their
-       valid or acknowledge, and the ULPI root gate's enable, whose subtree is all in the same
-       reset
+     - fixed in the RTL, the three runs pass (bench, commit e12b602). In runs 36 and 37 no
+       isolation flop starts a failing setup endpoint of the final extraction, whose misses start
+       at a descriptor cache's owner flop and the hub controllers' port flops (the records of
+       runs 36 and 37). Left untimed because harmless: the clear arcs inside the port, which
+       land within the 16-cycle hold while the isolation masks every output that they can change,
+       the receive head and register read data, read only with their valid or acknowledge, and
+       the ULPI root gate's enable, whose subtree is all in the same reset
    * - D4
      - medium
      - Host A stops sending SOFs with splits of a port held, and hands the port over. At its eighth

@@ -368,7 +368,7 @@ Each timed term is the latest arrival with the 5% derate of the constraints, and
 a receiving synchronizer stage. The terms are summed for every pair of ports, and the worst pair of
 each direction is added to the bench figure of that direction. The bench measures host A with
 port 1 only. Every pair passes the same stages, so its figure stands for each pair. The table
-below, in ns, is run 36's, on main's layout at commit 11364ca.
+below, in ns, is run 37's, on main's layout at commit 623c2da.
 
 .. list-table::
    :header-rows: 1
@@ -378,35 +378,35 @@ below, in ns, is run 36's, on main's layout at commit 11364ca.
      - Down
      - Up
    * - Worst pair
-     - ub to d3
-     - d3 to ub
+     - ub to d2
+     - d3 to ua
    * - Source PHY output delay, bench 2.0 ns less the least 1.0 ns
      - 1.000
      - 1.000
    * - Source clock to the RX write pointer register
-     - 1.861
-     - 2.061
+     - 1.862
+     - 2.055
    * - Pointer crossing into the core, with setup
      - 0.888
-     - 0.859
+     - 0.858
    * - Core, first synchronizer stage to the TX write pointer register
-     - -0.070
-     - 0.963
+     - 0.012
+     - 0.201
    * - Pointer crossing into the destination, with setup
-     - 2.822
-     - 2.424
+     - 2.233
+     - 2.490
    * - Destination, first synchronizer stage to the data pad
-     - 7.229
-     - 7.324
+     - 7.712
+     - 7.320
    * - Added
-     - 13.730
-     - 14.631
+     - 13.708
+     - 13.924
    * - test=latency on the RTL
      - 170.5
      - 168.1
    * - At the pads
      - 184.2
-     - 182.7
+     - 182.0
 
 The plain sum of the PHY output delay term, the capture clock at the source and clock pad to data
 pad at the destination gives 182.8 ns down and 180.3 ns up. The check holds both sums to

@@ -7,8 +7,9 @@
 # repair the global router also counts every routed net as used capacity, and the same
 # adjustments then leave no room where the channels cross at the die's center. Run 36's shift
 # repair routed a clock net whose pins lie 418 um apart at 0.625 pF, around the whole crossing.
-# A trial that routed that run's detoured nets again with these adjustments brought their wire
-# capacitance from 41.3 to 12.1 pF, and the detailed route ended clean.
+# A trial that routed that run's detoured nets again with these adjustments brought the 61
+# largest from 41.3 to 12.1 pF of wire, against 21.0 pF with the route stage's adjustments, and
+# the detailed route ended clean.
 array set repair_route_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.0 Metal5 0.0}
 
 proc set_repair_route_adjustment {} {

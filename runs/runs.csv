@@ -59,3 +59,5 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 34,32_bank_leaves.rst,,39466,8182,sign-off (complete),0.032,0,0.050,0,0,1010231,56.7,make signoff of e1524d7 resumed at the functional repair on a copy of run 32's build; far sink drivers moved; SIGNOFF FAIL 26 passed on clock slew (3 pins at 151.07 ps); idle 0.134 typical 0.136 slow; own clock report core 3.505 / 1.015 ns; power 51.408 mW
 35,35_release_counts_routed_trim.rst,,39466,8182,functional final repair (stopped in the shift final repair),-0.347,-2.479,-0.879,0,not run,1007712,56.6,make signoff from an empty build of be633fc; release counts on drivers of their own and both routed trims; routed bank clock nets detoured up to 0.390 pF; core clock to 5.719 ns on the final repair extraction; ODB-0269 in the shift final repair antenna report; fourth attempt not adopted (ad431a8)
 36,36_repairs_at_the_pins.rst,97282,41364,8362,sign-off (complete),-1.763,-61.215,-0.077,0,0,1074825,58.7,make signoff THREADS=12 from an empty build of e12b602 taking commits to 11364ca before the shift final repair; repairs of release 1.0 faults at the pins; SIGNOFF FAIL 25 passed on slack and clocks after the shift repair full route detoured nets; electrical also 6 signal pins over slew; not adopted
+37,37_repair_routes.rst,97282,41364,8362,shift repair (flow),-0.728,-10.408,-0.139,0,0,,,make signoff THREADS=12 of 623c2da on a copy of run 36's build resumed at the shift repair; repair routes at adjustments 0.3 0.2 0 0 and 32 detoured nets routed again; functional mode on the shift repair's extraction
+37,37_repair_routes.rst,97282,41364,8362,sign-off (layout groups),-0.833,-9.571,0.051,0,0,1068756,58.5,the functional final repair's route lengthened the nets of its 28 resized cells; complete sign-off run stopped by hand after setup failed; --only run of the layout's groups SIGNOFF PARTIAL 20 passed; slack and clocks fail (7 clock pins up to 238.4 ps; shift port skew 1.300 ns); reset pad p2c slew 1.268 ns; not adopted

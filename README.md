@@ -14,42 +14,45 @@ The design is **not signed off**. Release 1.0 (section 6) is the routed, filled 
 built from commit 3ce4a1f (tag v1.0). Its sign-off run ends SIGNOFF OPEN with 27 checks passed,
 open only on two `tool:` rows, and it misses two own limits, the idle power ratio and utilization.
 Main carries repairs of fifteen faults that release 1.0 shows at its pins (Specification, section
-11). Run 36 laid main out once, and its sign-off run ends SIGNOFF FAIL on setup (-1.763 ns), hold
-at two endpoints (-0.077 ns) and the clock tree limits (core insertion 4.165 ns, skew 1.692 ns),
-with six signal pins over their slew limit, since the shift repair's full route detoured nets that
-the earlier stages had met (section 2). Run 36 is therefore not adopted, and
-release 1.0 stays the delivered database. Main no longer rebuilds it, and tag v1.0 does.
+11). Run 36 laid main out, and run 37 routed its repair stages again without the detours that
+had cost run 36 its timing. Run 37 still misses setup by 0.833 ns at 58 endpoints, the clock slew
+limit at seven pins and the shift mode's port skew, and the reset pad's core output exceeds its
+slew limit (section 2). Neither run is adopted, and release 1.0 stays the delivered database.
+Main no longer rebuilds it, and tag v1.0 does.
 
 ## 1. Targets and results
 
 The table gives each target of the specification against the figures of release 1.0 (run 31,
-commit 3ce4a1f, runs/31_clean_rebuild_pad_load.rst) and of main's layout (run 36, commit 11364ca,
-runs/36_repairs_at_the_pins.rst). Bench figures come from the sign-off tool's bench check on the
-RTL, and flow figures from the runs recorded in [runs/](runs/), whose table is runs/runs.csv.
+commit 3ce4a1f, runs/31_clean_rebuild_pad_load.rst) and of main's layout (run 37, commit 623c2da,
+runs/37_repair_routes.rst). Run 37 kept run 36's RTL and stages up to the functional repair, so
+its bench, coverage and mutant figures are those of run 36's complete sign-off run
+(runs/36_repairs_at_the_pins.rst). Bench figures come from the sign-off tool's bench check on
+the RTL, and flow figures from the runs recorded in [runs/](runs/), whose table is
+runs/runs.csv.
 
-| Target | Specification | Release 1.0, run 31 | Main, run 36 |
+| Target | Specification | Release 1.0, run 31 | Main, run 37 |
 |---|---|---|---|
 | Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | 480 Mb/s |
-| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns on the RTL | 170.5 ns on the RTL; 184.2 ns down and 182.7 ns up at the pads, from the source PHY's edge plus 1.0 ns, with the slow-corner delays of the routed chip |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns on the RTL | 170.5 ns on the RTL; 184.2 ns down and 182.0 ns up at the pads, from the source PHY's edge plus 1.0 ns, with the slow-corner delays of the routed chip |
 | Answer time of hub-built packets at ua and ub | at most 14 ULPI cycles | 11 (bench check of commit 36b3156) | at most 10 behind a host's PHY_WRITE with the PHY's NXT 10 to 12 cycles late, test=hub_state |
 | Handover, owner change to connected | at most 2 microframes | 2 | 2 |
-| Bench run time, twelve runs | under 40 s | 43 s together (commit 8fbf92d) | 57 s together, beside the sign-off run's other checks |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20; 25 of 30 by the twelve runs alone |
-| Coverage | 90% of lines and branches | 95.7% lines, 93.8% branches | 94.9% lines, 92.9% branches by the twelve runs alone |
+| Bench run time, twelve runs | under 40 s | 43 s together (commit 8fbf92d) | 57 s together, beside run 36's other sign-off checks |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20; 25 of 30 by the twelve runs alone (run 36) |
+| Coverage | 90% of lines and branches | 95.7% lines, 93.8% branches | 94.9% lines, 92.9% branches by the twelve runs alone (run 36) |
 | Size | about 30,000 cells (corrected plan about 38,000) | 39,466 logic cells at FIFO_DEPTH 16 | 41,364 logic cells |
 | Die | at most 6,450,000 um2 | 3194 by 1997 um, 6,378,418 um2 | the same |
-| Core utilization | 52%, at most 55% | 56.7% | 58.7% |
-| Setup, final, both modes | met | +0.027 ns | -1.763 ns, core clock |
-| Hold, final, both modes | met | +0.051 ns | +0.020 ns |
-| Core clock skew | 0.6 ns or less | 0.571 ns, own clock report at the slow corner | 1.692 ns, own clock report at the slow corner |
-| ULPI clock skew | 0.5 ns or less | 0.161 to 0.246 ns | 0.137 to 0.198 ns |
-| Clock insertion from the pad | 3.5 ns or less | 3.134 ns core and 1.946 ns ULPI | 4.165 ns core and 2.062 ns ULPI |
-| Hold buffers | under 8% of cell area | 3.49% | 4.82% |
+| Core utilization | 52%, at most 55% | 56.7% | 58.5% |
+| Setup, final, both modes | met | +0.027 ns | -0.833 ns, core clock, 58 endpoints |
+| Hold, final, both modes | met | +0.051 ns | +0.051 ns |
+| Core clock skew | 0.6 ns or less | 0.571 ns, own clock report at the slow corner | 0.768 ns, own clock report at the slow corner |
+| ULPI clock skew | 0.5 ns or less | 0.161 to 0.246 ns | 0.146 to 0.196 ns |
+| Clock insertion from the pad | 3.5 ns or less | 3.134 ns core and 1.946 ns ULPI | 3.131 ns core and 2.056 ns ULPI |
+| Hold buffers | under 8% of cell area | 3.49% | 4.44% |
 | Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | Metal1 to Metal5, router violations 0 |
-| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | 16.1% at typical (2.695 of 16.777 mW) and 16.3% at slow (2.237 of 13.724 mW) |
+| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | 16.1% at typical (2.641 of 16.430 mW) and 16.3% at slow (2.189 of 13.414 mW) |
 | Board load at the bidirectional pads | within the pad tables' 10 pF | 10.000 pF at every corner, own check pad-load | 10.000 pF at every corner, own check pad-load |
-| Static IR drop per core rail | 3% or less | 0.86% | 0.92% |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows | SIGNOFF FAIL, 25 passed; slack and clocks fail, routing and electrical open on their `tool:` rows |
+| Static IR drop per core rail | 3% or less | 0.86% | 0.90% |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows | SIGNOFF PARTIAL on the layout's groups, 20 passed; slack and clocks fail, electrical fails at the reset pad beside its `tool:` row, routing open on its `tool:` row |
 
 ## 2. Status
 
@@ -59,8 +62,8 @@ RTL at full size, with every unit below a root clock gate; the top-level testben
 reference model and answer time check, whose twelve runs and eight extra runs all pass on main;
 the constraints of both modes; the flow from RTL to a GDS with seal ring and own fill; the
 hand-off views (`make views`); complete sign-off runs from an empty build folder (runs 25, 29, 30,
-31 and 36); the project's own checks. The changes of earlier runs and their causes are in the run
-records under runs/.
+31 and 36) and run 37's sign-off run of the layout's groups; the project's own checks. The
+changes of earlier runs and their causes are in the run records under runs/.
 
 Changed on main since release 1.0: fifteen faults of release 1.0 at the pins are repaired, each
 with a directed check in test=reset_cuts, test=split_recovery, test=hub_state or test=domain_reset
@@ -71,32 +74,37 @@ now an ordinary timed core path through an isolation flop per port (design revie
 script or metal patch of release 1.0 was specific to its netlist, so none is kept apart for it.
 
 Run 36 laid main out with release 1.0's flow. Setup stood at -0.084 ns after the functional repair
-on the routed database, with the core clock at 2.460 to 3.499 ns on that stage's estimates. The
-shift repair then routes every net again, and on its extraction the core clock reached 4.159 ns
-and setup -2.686 ns. The worst paths start at the descriptor caches' owner flops, which launch at
-3.379 ns below the handover control's gate, and run through an ``sg13g2_nand4_1`` whose output net
-extracted at 0.123 pF and 1.957 ns into the early root gate enables of the crossbar and the hub
-controllers. The functional final repair, which may only resize, ended at -1.753 ns. The same
-detours stopped run 35. The next step is to keep the routes of the earlier stages in the shift
-repair and route only the nets that it changes, or to balance and repair on the global route's
-parasitics before the detailed route.
+on the routed database, and the shift repair's route then took it to -2.686 ns, since it
+detoured the repairs' nets around the crossing of the channels at the die's center. The route
+stage's layer adjustments, which the repairs' routes used too, leave a repair's global route no
+room there once every routed net counts as used capacity. Run 37 routes the repairs with lower
+adjustments and routes the detoured nets again (commit 623c2da), resumed from run 36's build at
+the shift repair. On the shift repair's extraction setup read -0.728 ns in place of -2.686 ns.
+The functional final repair met setup on its estimates by resizing 28 cells, and its route then
+laid the nets of those cells out up to three times longer, which left -0.833 ns at 58
+endpoints (runs/37_repair_routes.rst). Four variants of the final repairs on run 37's database
+did not do better, and main keeps run 37's flow.
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- Main's layout, run 36, misses setup by 1.763 ns, hold by 0.077 ns at two endpoints and the clock
-  limits (rows slack and clocks), and six signal pins exceed their slew limit in the electrical
-  check, which its `tool:` row does not excuse. Release 1.0 meets all of these but has the faults
-  above.
+- Main's layout, run 37, misses setup by 0.833 ns at 58 endpoints, seven clock pins exceed 150 ps
+  of slew at the typical corner (238.4 ps at most) and the shift mode's port skew reads 1.300 ns
+  against 1.2 ns (rows slack and clocks). The reset pad's core output reaches 1.268 ns of slew
+  against 1.2 ns in the electrical check, which its `tool:` row does not excuse, and the own
+  clock report reads a core skew of 0.768 ns against 0.6 ns. 53 of the 58 setup misses start at
+  descriptor cache 2's owner flop, whose loads spread over the die. Release 1.0 meets all of
+  these but has the faults above.
 - The electrical check's range rule counts the bidirectional pad pins' own capacitance into
   their board load (40 pins at 10.36 to 10.39 pF against 10 pF). This is a `tool:` row, and the
   own check pad-load stands in.
 - The routing check's top-layer rule counts the chip pins on the bond pads in TopMetal2. This is a
-  `tool:` row, and the own check route-layers stands in.
+  `tool:` row, and the own check route-layers stands in. Both `tool:` rules were run again on
+  run 36's and run 37's databases with signoff 1.6d and read as before.
 - Idle power is 16.6% of full load at typical and 16.9% at slow in release 1.0, against 15%, after
   four attempts (runs/32_bank_leaves.rst, runs/35_release_counts_routed_trim.rst).
-  Run 36 reads 16.1% and 16.3%.
+  Run 36 reads 16.1% and 16.3%, and run 37 the same.
 - Utilization is 56.7% in release 1.0 against at most 55% on the fixed die of the freeze, and
-  58.7% in run 36. Reaching 55% needs less area in the buffers for the fanout limit, the
+  58.5% in run 37. Reaching 55% needs less area in the buffers for the fanout limit, the
   clock trees and hold repair, and no attempt has been made since run 25.
 - The size is 41,364 logic cells at FIFO_DEPTH 16 on main, against the corrected plan of about
   38,000.
@@ -158,36 +166,37 @@ sign-off call.
 
 Each stage is redone when the contents of its inputs change, through a stamp of input hashes
 under build/stamps, so a build folder kept across checkouts resumes at the stage that changed.
-Run 36 ran `make signoff THREADS=12` on a fresh clone of commit e12b602 with an empty build folder,
-and took commits up to 11364ca before its shift final repair, whose script one of them changes.
-Its sign-off run ended SIGNOFF FAIL with exit 1, so make stopped before the views, and the own
-checks ran beside the sign-off run on the same folder with
-`make own-checks CHECKS=build/signoff/full_checks`. The commands of earlier runs are in their
-records.
+Run 37 ran `make signoff THREADS=12` on a fresh clone of commit 623c2da whose build folder was a
+copy of run 36's, so the stamps resumed it at the shift repair. Its complete sign-off run was
+stopped by hand once setup had failed, and
+`signoff run signoff/fujisawa_hub.toml --only <groups> -j 12 --out build/signoff/layout` then
+judged the layout's groups, without rtl, bench, coverage and mutants. The own checks ran one by
+one on the same folder, idle-power with that run's report and pad-latency with run 36's bench
+log of the same RTL. The commands of earlier runs are in their records.
 
 ## 4. Own checks
 
 The sign-off command judges the design. Beside it, the project's own checks cover what the
 specification asks and the command does not judge. Each was seen to fail on a damaged input.
 
-| Check | What it judges | Result, run 31 (release 1.0) | Result, run 36 (main) |
+| Check | What it judges | Result, run 31 (release 1.0) | Result, run 37 (main) |
 |---|---|---|---|
 | scan-shift | each of the four chains flushes a pattern, its complement, all ones and alternating ones and zeros from ulpi_d1_data to ulpi_d2_data on the final netlist | pass, 2,046, 2,046, 2,045 and 2,045 flops | pass, 2,091, 2,091, 2,090 and 2,090 flops |
-| four-state | no control output of the RTL is unknown after reset, in Icarus | pass | pass |
-| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.134 ns and skew 0.571 ns at the slow corner, ULPI skews 0.161 to 0.246 ns | fail, core insertion 4.165 ns and skew 1.692 ns at the slow corner, ULPI skews 0.137 to 0.198 ns |
-| area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 3.49% | fail, utilization 58.7%; hold buffers 4.82% |
-| route-layers | no signal wire or via above Metal5 on the routed database | pass, 438,127 segments and 465,188 vias | pass, 486,157 segments and 509,256 vias |
+| four-state | no control output of the RTL is unknown after reset, in Icarus | pass | pass, run 36 (the RTL is the same) |
+| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.134 ns and skew 0.571 ns at the slow corner, ULPI skews 0.161 to 0.246 ns | fail, core insertion 3.131 ns and skew 0.768 ns at the slow corner, ULPI skews 0.146 to 0.196 ns |
+| area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 3.49% | fail, utilization 58.5%; hold buffers 4.44% |
+| route-layers | no signal wire or via above Metal5 on the routed database | pass, 438,127 segments and 465,188 vias | pass, 477,905 segments and 499,893 vias |
 | idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's, typical and slow corners | fail, 0.166 and 0.169 | fail, 0.161 and 0.163 |
-| pad-latency | repeat latency at the pads within 200 ns, the bench figure plus the slow-corner clock, pad and crossing delays of the final database, from the source PHY's edge plus 1.0 ns | pass, 182.1 ns down and 180.1 ns up, from the bench PHY's 2.0 ns | pass, 184.2 ns down and 182.7 ns up |
+| pad-latency | repeat latency at the pads within 200 ns, the bench figure plus the slow-corner clock, pad and crossing delays of the final database, from the source PHY's edge plus 1.0 ns | pass, 182.1 ns down and 180.1 ns up, from the bench PHY's 2.0 ns | pass, 184.2 ns down and 182.0 ns up, the bench figure of run 36 |
 | pad-load | board load at each bidirectional pad pin, the timer's load less the pin's own Liberty capacitance, within the pad cell's tables at the slow, typical and fast corners | pass, 10.000 pF on all 40 pins at every corner | pass, 10.000 pF on all 40 pins at every corner |
 
 Run 31's hand-off views were built and each read back once, and its clock report is
-runs/30_clock_report.rpt. Run 36's views were not built, since make stopped at the sign-off run's
-failure.
+runs/30_clock_report.rpt. The views of runs 36 and 37 were not built, since their sign-off runs
+failed.
 
 ## 5. Mutant survivors
 
-The mutant check of run 36's sign-off run catches 26 of 30 mutants drawn over all modules and 18
+The mutant check of run 36's sign-off run, on the RTL of main, catches 26 of 30 mutants drawn over all modules and 18
 of 20 in control logic, with the extra bench runs counted. The design's own twelve runs alone
 catch 25 of 30 over all modules, 83.3% against the 85% that binds at a release, and 18 of 20 in
 control logic. The six that survive are below, each with what it changes. None is proved
@@ -219,6 +228,7 @@ chip is not signed off. `make views` writes its hand-off views into build/views 
 the GDS with seal ring and fill, a LEF abstract, Liberty models at the slow, typical and fast
 corners, the netlist with and without supply pins, SPEF at the three RC corners and the SDC of
 both modes. The pad list is doc/pad_list.rst, and the clock report is runs/30_clock_report.rpt,
-which run 31 repeats. Runs 25, 29 and 30, the earlier complete runs, and run 36, main's layout, are recorded in runs/
-and are not released. Main's RTL carries the repairs of section 2, so `make signoff` on main builds
-run 36's chip, and a clean checkout of the tag v1.0 rebuilds the release.
+which run 31 repeats. Runs 25, 29 and 30, the earlier complete runs, and runs 36 and 37, main's
+layouts, are recorded in runs/ and are not released. Main's RTL carries the repairs of section
+2, so `make signoff` on main builds run 37's chip, and a clean checkout of the tag v1.0
+rebuilds the release.
