@@ -3,10 +3,10 @@
 # Routes of the repairs on the routed chip
 # ----------------------------------------------------------------------------
 
-# The route stage's adjustments leave the detailed router room on a full chip. In the route of a
-# repair the global router also counts every routed net as used capacity, and the same
-# adjustments then leave no room where the channels cross at the die's center. Run 36's shift
-# repair routed a clock net whose pins lie 418 um apart at 0.625 pF, around the whole crossing.
+# The route stage's adjustments leave the detailed router room on a full chip. In the routes of
+# the repairs they sent nets around the place where the channels cross at the die's center.
+# Run 36's shift repair routed a clock net whose pins lie 418 um apart at 0.625 pF, around the
+# whole crossing.
 # A trial that routed that run's detoured nets again with these adjustments brought the 61
 # largest from 41.3 to 12.1 pF of wire, against 21.0 pF with the route stage's adjustments, and
 # the detailed route ended clean.

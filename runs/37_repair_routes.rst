@@ -13,9 +13,9 @@ around the whole crossing. On the shift repair's extraction, 183 nets carried mo
 times their placement estimate and over 0.05 pF.
 
 The repairs' routes used the route stage's layer adjustments (0.65 on Metal2, 0.5 on Metal3,
-0.15 above). Those leave the detailed router room on a full chip. In the route of a repair the
-global router also counts every routed net as used capacity, and with the same adjustments the
-crossing has none left, so the router sends the repair's nets around it.
+0.15 above), which leave the detailed router room on a full chip. The trials of section 2 show
+that the repairs' nets fit through the crossing with lower adjustments. How the router weighs
+the wires already in place there was not established.
 
 2. Trial
 --------
@@ -62,8 +62,8 @@ Stage                                 Run 36                Run 37
 ====================================  ====================  ====================
 Shift repair's extraction             -2.686 / -190.2 ns    -0.728 / -10.41 ns
   setup WNS / TNS, hold WNS           -0.481 ns             -0.139 ns
-Functional final repair, estimates    -1.753 ns             +0.105 ns
-Functional final repair, extraction   not read              -0.833 / -9.57 ns
+Functional final repair, estimates    -1.283 ns             +0.105 ns
+Functional final repair, extraction   -1.753 / -59.67 ns    -0.833 / -9.57 ns
 Final, both modes, setup / hold       -1.763 / +0.020 ns    -0.833 / +0.051 ns
 Core clock, final, min to max         2.473 to 4.165 ns     2.363 to 3.277 ns
 ====================================  ====================  ====================
@@ -74,7 +74,7 @@ final repair 14 of the shift repair's.
 5. The functional final repair
 ------------------------------
 
-The functional final repair sized 28 cells and met setup on its estimates, and its route then
+The functional final repair sized 28 cells (run 36's 249) and met setup on its estimates, and its route then
 laid the nets of those cells out longer than before. The worst path of the final extraction
 runs from ``u_hub_b.g_port[0].u_port_state.request_feature[0]_reg`` to
 ``u_hub_b.g_port[2].u_port_state.reset_count[3]_reg``. Three of its cells were sized, and the

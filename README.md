@@ -75,11 +75,10 @@ script or metal patch of release 1.0 was specific to its netlist, so none is kep
 
 Run 36 laid main out with release 1.0's flow. Setup stood at -0.084 ns after the functional repair
 on the routed database, and the shift repair's route then took it to -2.686 ns, since it
-detoured the repairs' nets around the crossing of the channels at the die's center. The route
-stage's layer adjustments, which the repairs' routes used too, leave a repair's global route no
-room there once every routed net counts as used capacity. Run 37 routes the repairs with lower
-adjustments and routes the detoured nets again (commit 623c2da), resumed from run 36's build at
-the shift repair. On the shift repair's extraction setup read -0.728 ns in place of -2.686 ns.
+detoured the repairs' nets around the crossing of the channels at the die's center. The
+repairs' routes used the route stage's layer adjustments, and a trial routed those nets through
+the crossing with lower ones. Run 37 routes the repairs with lower adjustments and routes the
+detoured nets again (commit 623c2da), resumed from run 36's build at the shift repair. On the shift repair's extraction setup read -0.728 ns in place of -2.686 ns.
 The functional final repair met setup on its estimates by resizing 28 cells, and its route then
 laid the nets of those cells out up to three times longer, which left -0.833 ns at 58
 endpoints (runs/37_repair_routes.rst). Four variants of the final repairs on run 37's database
