@@ -76,7 +76,8 @@ while {[check_antennas] > 0 && $round < 2} {
 
   # The diode repair's own route marks the guides congested, which the detailed route refuses
   # (DRT-0352), so the guides are routed again with the overflow allowed
-  global_route -congestion_iterations 50 -allow_congestion
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file [stage_report eco_shift congestion_antennas.rpt]
   filler_placement $filler_cells
   detailed_route -output_drc [stage_report eco_shift drc.rpt] -output_maze $build/eco_shift/maze.log -verbose 1
   incr round
