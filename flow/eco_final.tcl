@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_final.tcl
-# Last shift mode hold repair on the routed chip
+# Last shift hold and pad input repair on the routed chip
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -41,6 +41,35 @@ estimate_parasitics -placement
 read_corner_spef $build/eco_func/eco_func.spef
 timing_summary [stage_report eco_final timing_before.rpt]
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_final hold_paths_before.rpt]
+
+# ----------------------------------------------------------------------------
+# Slow pad inputs
+# ----------------------------------------------------------------------------
+
+# An input pad's core output drives its route to the core's synchronizers alone. Run 37's
+# reset pad drove 0.383 pF of wire at 1.268 ns of slew against the cell's 1.2 ns. A pad input
+# past 1.0 ns of slew gets an sg13g2_buf_8 beside the pad, which takes over the route.
+set pad_slew_ns   1.0
+set pad_buffer    sg13g2_buf_8
+
+set count 0
+foreach pin [get_pins -hierarchical */p2c] {
+  set slew [get_property $pin slew_max]
+  set net  [get_nets -quiet -of_objects $pin]
+  if {$slew eq "" || $slew < $pad_slew_ns || $net eq "" ||
+      [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set name pad_input_[incr count]
+  insert_buffer -buffer_cell $pad_buffer -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  puts [format "eco_final: %s buffers %s, slew %.3f ns" $name [get_full_name $pin] $slew]
+}
+
+# ----------------------------------------------------------------------------
+# Shift hold
+# ----------------------------------------------------------------------------
 
 set final_shift_margin 0.05
 repair_timing -hold -hold_margin $final_shift_margin -max_utilization $max_utilization -verbose
