@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_final.tcl
-# Last shift hold and pad input repair on the routed chip
+# Clock leaves, pad inputs and shift hold on the routed chip
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -41,6 +41,190 @@ estimate_parasitics -placement
 read_corner_spef $build/eco_func/eco_func.spef
 timing_summary [stage_report eco_final timing_before.rpt]
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_final hold_paths_before.rpt]
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# A far copy of the functional repair on a net that already has eight loads gives its driver a
+# fanout of 9, so it moves one level up. A leaf buffer far from all of its sinks leaves their
+# clock pins slow, so it moves to them. A far copy beside a moved leaf of the same clock hands it
+# its sinks, since its own feed is a long wire from a loaded driver and arrives late. Each net
+# that changes is replaced by a new one, so that the functional repair's extraction no longer
+# annotates it and its parasitics come from placement.
+set leaf_slew_ns  0.20
+set merge_um      300
+
+# Clock pins read 1.40 times their typical corner slew at the slow corner in run 40, so the
+# slow corner's 0.20 ns stands for 143 ps at typical, 5% inside the sign-off limit.
+set clock_eco [open [stage_report eco_final clock_leaves.rpt] w]
+
+proc manhattan_um {a b} {
+  expr {[ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]}
+}
+
+proc load_iterms {net} {
+  global antenna_diode
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# The cell that a clock net comes from through buffers and delay cells, so that two leaves are
+# merged only where they carry the same gated or ungated clock
+proc tree_root {inst} {
+  while {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    set driver [driver_inst [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+
+proc renew_net {net} {
+  set fresh [odb::dbNet_create [ord::get_db_block] [$net getName]_leaf]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Far copies on full nets
+foreach copy [$block getInsts] {
+  if {![string match clkbuf_far_* [$copy getName]]} {
+    continue
+  }
+  set input [[$copy findITerm A] getNet]
+  if {[llength [load_iterms $input]] <= $max_fanout} {
+    continue
+  }
+  set parent [driver_inst $input]
+  set upper  [[$parent findITerm A] getNet]
+  if {[llength [load_iterms $upper]] >= $max_fanout} {
+    puts $clock_eco "[$copy getName] stays on [$input getName], whose upper net [$upper getName] is full too"
+    continue
+  }
+  puts $clock_eco "[$copy getName] moves from [$input getName] to the upper net [$upper getName]"
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect $upper
+  renew_net $input
+  renew_net $upper
+}
+
+# Leaves far from their sinks, where every load is a register's clock pin
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set register_clock_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+}
+set moved {}
+foreach driver [$block getInsts] {
+  if {![string match clkbuf_* [$driver getName]] || [$driver findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [load_iterms $net]
+  set worst 0.0
+  foreach iterm $loads {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $register_clock_pins $pin]} {
+      set worst 0.0
+      break
+    }
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $leaf_slew_ns} {
+    continue
+  }
+  lassign [centroid $loads] x y
+  puts $clock_eco [format "%s moves %.0f um to its %d sinks at %.0f %.0f, worst sink slew %.3f ns" \
+    [$driver getName] [manhattan_um [$driver getLocation] [list $x $y]] [llength $loads] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $worst]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  renew_net [[$driver findITerm A] getNet]
+  lappend moved [list $driver [renew_net $net] [list $x $y]]
+}
+
+# Far copies beside a moved leaf of the same clock hand it their sinks
+set copies {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_far_* [$inst getName]]} {
+    lappend copies [$inst getName]
+  }
+}
+foreach entry $moved {
+  lassign $entry driver net spot
+  foreach name $copies {
+    set copy [$block findInst $name]
+    if {$copy eq "NULL" || $copy eq $driver} {
+      continue
+    }
+    set output [[$copy findITerm X] getNet]
+    set sinks  [load_iterms $output]
+    set near   1
+    foreach iterm $sinks {
+      if {[manhattan_um [[$iterm getInst] getLocation] $spot] > $merge_um} {
+        set near 0
+      }
+    }
+    if {!$near || [llength $sinks] + [llength [load_iterms $net]] > $max_fanout ||
+        [tree_root $copy] ne [tree_root $driver]} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $copy} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set input [[$copy findITerm A] getNet]
+    puts $clock_eco "$name hands its [llength $sinks] sinks to [$driver getName] and is removed"
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $output
+    renew_net $input
+  }
+}
+close $clock_eco
+
+estimate_parasitics -placement
+read_corner_spef $build/eco_func/eco_func.spef
+timing_summary [stage_report eco_final timing_leaves.rpt]
 
 # ----------------------------------------------------------------------------
 # Slow pad inputs
