@@ -54,12 +54,13 @@ Detailed route                           -4.234 / -643.4 ns       -11.839 / -2,3
 Functional repair, estimates             -0.084 / -0.166 ns       +0.002 / 0 ns
 Shift repair's extraction                -2.686 / -190.2 ns       -1.740 / -188.2 ns
 Functional final repair, extraction      -1.753 / -59.67 ns       -6.630 / -950.9 ns
-Standard cells, that stage               1,073,780 um2, 58.6%     945,564 um2, 54.7%
+Standard cells, that stage               1,073,780 um2, 58.6%     1,097,151 um2, 59.4%
 =======================================  =======================  =======================
 
 The cell area is the stage's design area less the SRAMs' 816,456 um2, and the share is that of
-cells and SRAMs in the core's 3,223,006 um2, as in the own check area-report. Run 39's share is
-the first of main's RTL within the 55% limit, at a stage ahead of the last hold repair.
+cells and SRAMs in the core's 3,223,006 um2, as in the own check area-report. The fewer buffers of
+synthesis did not lower the area. Global placement read 1,692,545 um2 of design area against
+run 36's 1,695,373 um2, and the repairs on the routed chip then added more than in run 36.
 
 4. Routes of the repairs
 ------------------------

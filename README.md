@@ -94,8 +94,8 @@ its wire-load model by the mapped area, and main's RTL crossed the slow library'
 same RTL takes at 50k. Synthesis now maps with
 the 50k model at every size (commit dc766eb), and every global route of the final repairs names
 its congestion report, since a stale name stopped one with ODB-0269 (commit 868728b). Run 39 laid
-out that flow from an empty build folder. Its cells took 945,564 um2 at the functional final
-repair, 54.7% of the core with the SRAMs, against run 36's 58.6% at the same stage. Its route
+out that flow from an empty build folder. Its cells took 1,097,151 um2 at the functional final
+repair, 59.4% of the core with the SRAMs, against run 36's 58.6% at the same stage. Its route
 stage ended at -11.839 ns after the global route's diode step, and the shift repair and the
 functional final repair on the routed database then counted 1,487 and 2,324 cells new, resized or
 moved. Their routes detoured nets where the channels cross, and the functional final repair's
@@ -136,8 +136,7 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   four attempts (runs/32_bank_leaves.rst, runs/35_release_counts_routed_trim.rst).
   Run 36 reads 16.1% and 16.3%, and run 37 the same.
 - Utilization is 56.7% in release 1.0 against at most 55% on the fixed die of the freeze, and
-  58.5% in run 37. Run 39 reads 54.7% at the functional final repair, ahead of the last hold
-  repair. Reaching 55% needs less area in the buffers for the fanout limit, the
+  58.5% in run 37. Reaching 55% needs less area in the buffers for the fanout limit, the
   clock trees and hold repair, and no attempt has been made since run 25.
 - The size is 41,364 logic cells at FIFO_DEPTH 16 on main, against the corrected plan of about
   38,000.
