@@ -47,7 +47,7 @@ report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [sta
 # ----------------------------------------------------------------------------
 
 # A far copy of the functional repair on a net that already has eight loads gives its driver a
-# fanout of 9, so it moves one level up. A leaf buffer far from all of its sinks leaves their
+# fanout of 9, so it gets a feed of its own. A leaf buffer far from all of its sinks leaves their
 # clock pins slow, so it moves to them. A far copy beside a moved leaf of the same clock hands it
 # its sinks, since its own feed is a long wire from a loaded driver and arrives late. Each net
 # that changes is replaced by a new one, so that the functional repair's extraction no longer
@@ -118,9 +118,10 @@ proc centroid {iterms} {
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
-# Far copies on full nets
+# Far copies on full nets get a feed of their own, a copy of the full net's driver beside it,
+# so that they keep their depth in the tree and the long wire leaves the full net
 foreach copy [$block getInsts] {
-  if {![string match clkbuf_far_* [$copy getName]]} {
+  if {![string match clkbuf_far_* [$copy getName]] || [string match *_feed [$copy getName]]} {
     continue
   }
   set input [[$copy findITerm A] getNet]
@@ -133,9 +134,17 @@ foreach copy [$block getInsts] {
     puts $clock_eco "[$copy getName] stays on [$input getName], whose upper net [$upper getName] is full too"
     continue
   }
-  puts $clock_eco "[$copy getName] moves from [$input getName] to the upper net [$upper getName]"
+  set name [$copy getName]_feed
+  puts $clock_eco "$name copies [$parent getName] on [$upper getName] and feeds [$copy getName] alone"
+  set feed [odb::dbInst_create $block [$parent getMaster] $name]
+  set feed_net [odb::dbNet_create $block ${name}_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $upper
+  [$feed findITerm X] connect $feed_net
   [$copy findITerm A] disconnect
-  [$copy findITerm A] connect $upper
+  [$copy findITerm A] connect $feed_net
+  $feed setLocation {*}[$parent getLocation]
+  $feed setPlacementStatus PLACED
   renew_net $input
   renew_net $upper
 }
