@@ -8,55 +8,45 @@ owner's address to the device's own one. The chip is one flat level with a pad r
 11 single-port SRAMs and about 40,000 logic cells, clocked at 115 MHz in the core and at 60 MHz at
 each of the five ULPI ports.
 
-![Routed chip, run 31](runs/layout_small.png)
+![Routed chip, run 40](runs/layout_small.png)
 
-The design is **not signed off**. Release 1.0 (section 6) is the routed, filled chip of run 31,
-built from commit 3ce4a1f (tag v1.0). Its sign-off run ends SIGNOFF OPEN with 27 checks passed,
-open only on two `tool:` rows, and it misses two own limits, the idle power ratio and utilization.
-Main carries repairs of fifteen faults that release 1.0 shows at its pins (Specification, section
-11). Run 36 laid main out, and run 37 routed its repair stages again without the detours that
-had cost run 36 its timing. Run 37 still misses setup by 0.833 ns at 58 endpoints, the clock slew
-limit at seven pins and the shift mode's port skew, and the reset pad's core output exceeds its
-slew limit (section 2). Run 39 mapped main's RTL with release 1.0's wire-load model, which took
-the netlist from 97,305 back to 60,590 instances, and the routes of its repairs then detoured
-nets where the channels cross at the die's center. It was stopped at -6.630 ns of setup ahead of
-sign-off. Main now places the other cells after the gate bank, and run 40 took that through the
-functional repair on the routed chip. No run of main is adopted, and release 1.0 stays the
-delivered database. Main no longer rebuilds it, and tag v1.0 does.
+The design is **not signed off**. Main's layout is run 40, whose stages ran the flow of commit
+c3de380 on main's RTL. Its sign-off run ends SIGNOFF OPEN with 27 checks passed, open only on two
+`tool:` rows, and it misses two own limits, the idle power ratio and utilization. Main carries
+repairs of fifteen faults that release 1.0 shows at its pins (Specification, section 11). Release
+1.0 (section 6) is the routed, filled chip of run 31, built from commit 3ce4a1f (tag v1.0), whose
+sign-off run ended SIGNOFF OPEN with 27 checks passed on the same two `tool:` rows.
 
 ## 1. Targets and results
 
 The table gives each target of the specification against the figures of release 1.0 (run 31,
-commit 3ce4a1f, runs/31_clean_rebuild_pad_load.rst) and of main's layout (run 37, commit 623c2da,
-runs/37_repair_routes.rst). Run 37 kept run 36's RTL and stages up to the functional repair, so
-its bench, coverage and mutant figures are those of run 36's complete sign-off run
-(runs/36_repairs_at_the_pins.rst). Run 37 predates the synthesis change of run 39, which reached
-no final database (section 2). Bench figures come from the sign-off tool's bench check on the
-RTL, and flow figures from the runs recorded in [runs/](runs/), whose table is runs/runs.csv.
+commit 3ce4a1f, runs/31_clean_rebuild_pad_load.rst) and of main's layout (run 40,
+runs/40_gate_bank_room.rst). Bench figures come from the sign-off tool's bench check on the RTL,
+and flow figures from the runs recorded in [runs/](runs/), whose table is runs/runs.csv.
 
-| Target | Specification | Release 1.0, run 31 | Main, run 37 |
+| Target | Specification | Release 1.0, run 31 | Main, run 40 |
 |---|---|---|---|
 | Port throughput, slowest port | at least 480 Mb/s | 480 Mb/s | 480 Mb/s |
-| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns on the RTL | 170.5 ns on the RTL; 184.2 ns down and 182.0 ns up at the pads, from the source PHY's edge plus 1.0 ns, with the slow-corner delays of the routed chip |
+| Repeat latency, both ways, worst phase | at most 200 ns | 170.5 ns on the RTL | 170.5 ns on the RTL; 184.4 ns down and 182.0 ns up at the pads, from the source PHY's edge plus 1.0 ns, with the slow-corner delays of the routed chip |
 | Answer time of hub-built packets at ua and ub | at most 14 ULPI cycles | 11 (bench check of commit 36b3156) | at most 10 behind a host's PHY_WRITE with the PHY's NXT 10 to 12 cycles late, test=hub_state |
 | Handover, owner change to connected | at most 2 microframes | 2 | 2 |
-| Bench run time, twelve runs | under 40 s | 43 s together (commit 8fbf92d) | 57 s together, beside run 36's other sign-off checks |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20; 25 of 30 by the twelve runs alone (run 36) |
-| Coverage | 90% of lines and branches | 95.7% lines, 93.8% branches | 94.9% lines, 92.9% branches by the twelve runs alone (run 36) |
-| Size | about 30,000 cells (corrected plan about 38,000) | 39,466 logic cells at FIFO_DEPTH 16 | 41,364 logic cells |
+| Bench run time, twelve runs | under 40 s | 43 s together (commit 8fbf92d) | 60.7 s together, beside run 40's other sign-off checks |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20; 25 of 30 by the twelve runs alone |
+| Coverage | 90% of lines and branches | 95.7% lines, 93.8% branches | 96.1% lines, 94.1% branches; 94.9% and 92.9% by the twelve runs alone |
+| Size | about 30,000 cells (corrected plan about 38,000) | 39,466 logic cells at FIFO_DEPTH 16 | 41,364 logic cells at FIFO_DEPTH 16 |
 | Die | at most 6,450,000 um2 | 3194 by 1997 um, 6,378,418 um2 | the same |
-| Core utilization | 52%, at most 55% | 56.7% | 58.5% |
-| Setup, final, both modes | met | +0.027 ns | -0.833 ns, core clock, 58 endpoints |
-| Hold, final, both modes | met | +0.051 ns | +0.051 ns |
-| Core clock skew | 0.6 ns or less | 0.571 ns, own clock report at the slow corner | 0.768 ns, own clock report at the slow corner |
-| ULPI clock skew | 0.5 ns or less | 0.161 to 0.246 ns | 0.146 to 0.196 ns |
-| Clock insertion from the pad | 3.5 ns or less | 3.134 ns core and 1.946 ns ULPI | 3.131 ns core and 2.056 ns ULPI |
-| Hold buffers | under 8% of cell area | 3.49% | 4.44% |
+| Core utilization | 52%, at most 55% | 56.7% | 57.8% |
+| Setup, final, both modes | met | +0.027 ns | +0.081 ns |
+| Hold, final, both modes | met | +0.051 ns | +0.053 ns |
+| Core clock skew | 0.6 ns or less | 0.571 ns, own clock report at the slow corner | 0.553 ns, own clock report at the slow corner |
+| ULPI clock skew | 0.5 ns or less | 0.161 to 0.246 ns | 0.130 to 0.190 ns |
+| Clock insertion from the pad | 3.5 ns or less | 3.134 ns core and 1.946 ns ULPI | 3.019 ns core and 2.132 ns ULPI |
+| Hold buffers | under 8% of cell area | 3.49% | 3.51% |
 | Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | Metal1 to Metal5, router violations 0 |
-| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | 16.1% at typical (2.641 of 16.430 mW) and 16.3% at slow (2.189 of 13.414 mW) |
+| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | 15.6% at typical (2.476 of 15.891 mW) and 15.8% at slow (2.043 of 12.954 mW) |
 | Board load at the bidirectional pads | within the pad tables' 10 pF | 10.000 pF at every corner, own check pad-load | 10.000 pF at every corner, own check pad-load |
 | Static IR drop per core rail | 3% or less | 0.86% | 0.90% |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows | SIGNOFF PARTIAL on the layout's groups, 20 passed; slack and clocks fail, electrical fails at the reset pad beside its `tool:` row, routing open on its `tool:` row |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows |
 
 ## 2. Status
 
@@ -65,9 +55,9 @@ the review table in doc/; the Murphi models of the handover protocol (`make mode
 RTL at full size, with every unit below a root clock gate; the top-level testbench with its
 reference model and answer time check, whose twelve runs and eight extra runs all pass on main;
 the constraints of both modes; the flow from RTL to a GDS with seal ring and own fill; the
-hand-off views (`make views`); complete sign-off runs from an empty build folder (runs 25, 29, 30,
-31 and 36) and run 37's sign-off run of the layout's groups; the project's own checks. The
-changes of earlier runs and their causes are in the run records under runs/.
+hand-off views (`make views`); complete sign-off runs (runs 25, 29, 30, 31, 36 and 40); the
+project's own checks. The changes of earlier runs and their causes are in the run records under
+runs/.
 
 Changed on main since release 1.0: fifteen faults of release 1.0 at the pins are repaired, each
 with a directed check in test=reset_cuts, test=split_recovery, test=hub_state or test=domain_reset
@@ -77,69 +67,39 @@ repaired behaviour. The assertion of a domain reset into the shared units and th
 now an ordinary timed core path through an isolation flop per port (design review, D3). No ECO
 script or metal patch of release 1.0 was specific to its netlist, so none is kept apart for it.
 
-Run 36 laid main out with release 1.0's flow. Setup stood at -0.084 ns after the functional repair
-on the routed database, and the shift repair's route then took it to -2.686 ns, since it
-detoured the repairs' nets around the crossing of the channels at the die's center. The
-repairs' routes used the route stage's layer adjustments, and a trial routed those nets through
-the crossing with lower ones. Run 37 routes the repairs with lower adjustments and routes the
-detoured nets again (commit 623c2da), resumed from run 36's build at the shift repair. On the shift repair's extraction setup read -0.728 ns in place of -2.686 ns.
-The functional final repair met setup on its estimates by resizing 28 cells, and its route then
-laid the nets of those cells out up to three times longer, which left -0.833 ns at 58
-endpoints (runs/37_repair_routes.rst). Four variants of the final repairs on run 37's database
-did not do better.
+Main's flow differs from release 1.0's in four places, each found on a layout of main's RTL.
 
-Runs 36 and 37 carried 97,305 instances from synthesis against release 1.0's 57,710. ABC picks
-its wire-load model by the mapped area, and main's RTL crossed the slow library's step from the
-50k to the 100k model, whose longer wires made ABC's buffering add 36,700 buffers to what the
-same RTL takes at 50k. Synthesis now maps with
-the 50k model at every size (commit dc766eb), and every global route of the final repairs names
-its congestion report, since a stale name stopped one with ODB-0269 (commit 868728b). Run 39 laid
-out that flow from an empty build folder. Its cells took 1,097,151 um2 at the functional final
-repair, 59.4% of the core with the SRAMs, against run 36's 58.6% at the same stage. Its route
-stage ended at -11.839 ns after the global route's diode step, and the shift repair and the
-functional final repair on the routed database then counted 1,487 and 2,324 cells new, resized or
-moved. Their routes detoured nets where the channels cross, and the functional final repair's
-extraction read -6.630 ns. A trial routed its 90 detoured nets again and 70 of them detoured
-once more, at -3.865 ns. The run was stopped there, without the
-shift final repair or a sign-off run (runs/39_wire_load_rebuild.rst).
+| Commit | Stage | Change | Record |
+|---|---|---|---|
+| 623c2da | shift repair | the repairs' routes use lower layer adjustments and route the detoured nets again | runs/37_repair_routes.rst |
+| dc766eb | synthesis | ABC maps with the 50k wire-load model at every size, where main's mapped area had crossed to 100k | runs/39_wire_load_rebuild.rst |
+| a394442 | placement | a second global placement with the clock gate bank fixed, so other cells leave its rows | runs/40_gate_bank_room.rst |
+| 39314d1, c3de380 | shift final repair | a buffer at a slow pad input, and clock leaves: far copies on full nets get a feed of their own, leaves far from slow sinks move to them, and a far copy beside a moved leaf hands it its sinks | runs/40_gate_bank_room.rst |
 
-Half of the nets that detoured again touch the gate bank, which placement set down after global
-placement among cells already there, at 90.6% density on its rows and 81.1% in the band 100 um north
-and south of them. A second global placement with the bank fixed (commit a394442) takes the band to
-66.5%. Run 40 took that flow through the functional repair on the routed chip. Setup read -0.817 ns
-against run 39's -5.678 ns after the global route, with the core clock's skew at 0.722 ns against
-1.647 ns, and -1.589 ns against -11.839 ns after the detailed route. The functional repair then met
-setup on its estimates with +0.100 ns (runs/40_gate_bank_room.rst).
+Run 40 is main's layout. Its stages up to the power grid come from run 39's build, whose inputs
+are the same, and its later stages ran in one clone as the commits above landed. Each stage's
+inputs in its build folder hash to those of commit 4958e3d, so `make signoff` on that commit
+resumes that folder at the sign-off run. Main has not been rebuilt from an empty folder since
+these commits.
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- Main's flow has no final database. Run 39 stopped at the functional final repair with -6.630
-  ns of setup and -0.889 ns of hold, since the repairs' routes found no room where the channels
-  cross, around the gate bank. Run 40, with room around the bank, stopped after the functional
-  repair, and its shift and final repairs, sign-off run and own checks are the next step. The
-  global route in the shift repair's diode loop still names no congestion report. It ran in
-  runs 37 and 39 and did not stop there.
-- Main's last layout through sign-off, run 37 (commit 623c2da), misses setup by 0.833 ns at 58
-  endpoints, seven clock pins exceed 150 ps of slew at the typical corner (238.4 ps at most) and
-  the shift mode's port skew reads 1.300 ns against 1.2 ns (rows slack and clocks). The reset
-  pad's core output reaches 1.268 ns of slew against 1.2 ns in the electrical check, which its
-  `tool:` row does not excuse, and the own clock report reads a core skew of 0.768 ns against 0.6
-  ns. 53 of the 58 setup misses start at descriptor cache 2's owner flop, whose loads spread over
-  the die. Release 1.0 meets all of these but has the faults above.
 - The electrical check's range rule counts the bidirectional pad pins' own capacitance into
   their board load (40 pins at 10.36 to 10.39 pF against 10 pF). This is a `tool:` row, and the
   own check pad-load stands in.
 - The routing check's top-layer rule counts the chip pins on the bond pads in TopMetal2. This is a
-  `tool:` row, and the own check route-layers stands in. Both `tool:` rules were run again on
-  run 36's and run 37's databases with signoff 1.6d and read as before.
-- Idle power is 16.6% of full load at typical and 16.9% at slow in release 1.0, against 15%, after
-  four attempts (runs/32_bank_leaves.rst, runs/35_release_counts_routed_trim.rst).
-  Run 36 reads 16.1% and 16.3%, and run 37 the same.
-- Utilization is 56.7% in release 1.0 against at most 55% on the fixed die of the freeze, and
-  58.5% in run 37. Reaching 55% needs less area in the buffers for the fanout limit, the
-  clock trees and hold repair, and no attempt has been made since run 25.
+  `tool:` row, and the own check route-layers stands in. Both `tool:` rules were run again with
+  signoff 1.6d on run 37's database and in run 40's sign-off run, and read as before.
+- Idle power is 15.6% of full load at typical and 15.8% at slow in run 40, against 15%, after four attempts (runs/32_bank_leaves.rst,
+  runs/35_release_counts_routed_trim.rst). Release 1.0 reads 16.6% and 16.9%.
+- Utilization is 57.8% in run 40 against at most 55% on the fixed die of the freeze, and 56.7% in
+  release 1.0. Reaching 55% needs less area in the buffers for the fanout limit, the clock trees
+  and hold repair, and no attempt has been made since run 25.
 - The size is 41,364 logic cells at FIFO_DEPTH 16 on main, against the corrected plan of about
   38,000.
+- The clock leaf section of the shift final repair acts on the routed chip. The tree stage still
+  leaves leaf buffers 300 to 560 um from all of their sinks in ub's tx storage tree, and the
+  section moves only those whose sinks pass 0.20 ns of slew at the slow corner.
 - The extra bench runs are judged by the coverage and mutant checks only, since the sign-off
   command's bench check takes design.json's twelve runs. The directed checks of the repairs are in
   three of them.
@@ -163,7 +123,7 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - No run reaches design review row F4's case, a low-speed split on the bus at the drop.
 - Six mutants survive the bench, and the design's own twelve runs alone catch 25 of 30 over all
   modules, under the bar of a release (section 5).
-- The bench's twelve runs take 57 s together in run 36's sign-off run, against 40 s.
+- The bench's twelve runs take 60.7 s together in run 40's sign-off run, against 40 s.
 
 ## 3. Use
 
@@ -198,41 +158,39 @@ sign-off call.
 
 Each stage is redone when the contents of its inputs change, through a stamp of input hashes
 under build/stamps, so a build folder kept across checkouts resumes at the stage that changed.
-Run 37 ran `make signoff THREADS=12` on a fresh clone of commit 623c2da whose build folder was a
-copy of run 36's, so the stamps resumed it at the shift repair. Its complete sign-off run was
-stopped by hand once setup had failed, and
-`signoff run signoff/fujisawa_hub.toml --only <groups> -j 12 --out build/signoff/layout` then
-judged the layout's groups, without rtl, bench, coverage and mutants. The own checks ran one by
-one on the same folder, idle-power with that run's report and pad-latency with run 36's bench
-log of the same RTL. Run 39 ran `make signoff THREADS=12` on a fresh clone of commit dc766eb
-with an empty build folder, took commit 868728b after its functional final repair stopped, and
-was resumed by make and stopped by hand after that stage. Run 40 ran `make global-route` and
-`make eco` at 12 threads with the flow of commit a394442, with the stages up to the power grid
-copied from run 39's build (runs/40_gate_bank_room.rst). The commands of earlier runs are in their records.
+Run 40 ran in one clone with its build folder under /var/cache. `make global-route` and `make
+eco` at 12 threads ran the flow of commit a394442, with the stages up to the power grid copied
+from run 39's build. `make signoff THREADS=12` then ran the shift and functional final repairs
+with commit 5c92f05, and was stopped at the shift final repair to take commit 39314d1. `make gds
+final-timing THREADS=12` ran the rest. The clock leaf section came after a sign-off run of the
+layout's groups (`signoff run signoff/fujisawa_hub.toml --only <groups> -j 10 --out
+build/signoff/layout`), and the shift final repair of commit c3de380 ran on a copy of the build
+folder with BUILD_DIR set, whose results were copied into the clone's build before `make gds
+final-timing`. `make signoff THREADS=12` on commit 4958e3d then made the complete sign-off run,
+the views and the own checks. The commands of earlier runs are in their records.
 
 ## 4. Own checks
 
 The sign-off command judges the design. Beside it, the project's own checks cover what the
 specification asks and the command does not judge. Each was seen to fail on a damaged input.
 
-| Check | What it judges | Result, run 31 (release 1.0) | Result, run 37 (main) |
+| Check | What it judges | Result, run 31 (release 1.0) | Result, run 40 (main) |
 |---|---|---|---|
 | scan-shift | each of the four chains flushes a pattern, its complement, all ones and alternating ones and zeros from ulpi_d1_data to ulpi_d2_data on the final netlist | pass, 2,046, 2,046, 2,045 and 2,045 flops | pass, 2,091, 2,091, 2,090 and 2,090 flops |
-| four-state | no control output of the RTL is unknown after reset, in Icarus | pass | pass, run 36 (the RTL is the same) |
-| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.134 ns and skew 0.571 ns at the slow corner, ULPI skews 0.161 to 0.246 ns | fail, core insertion 3.131 ns and skew 0.768 ns at the slow corner, ULPI skews 0.146 to 0.196 ns |
-| area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 3.49% | fail, utilization 58.5%; hold buffers 4.44% |
-| route-layers | no signal wire or via above Metal5 on the routed database | pass, 438,127 segments and 465,188 vias | pass, 477,905 segments and 499,893 vias |
-| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's, typical and slow corners | fail, 0.166 and 0.169 | fail, 0.161 and 0.163 |
-| pad-latency | repeat latency at the pads within 200 ns, the bench figure plus the slow-corner clock, pad and crossing delays of the final database, from the source PHY's edge plus 1.0 ns | pass, 182.1 ns down and 180.1 ns up, from the bench PHY's 2.0 ns | pass, 184.2 ns down and 182.0 ns up, the bench figure of run 36 |
+| four-state | no control output of the RTL is unknown after reset, in Icarus | pass | pass |
+| clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.134 ns and skew 0.571 ns at the slow corner, ULPI skews 0.161 to 0.246 ns | pass, core insertion 3.019 ns and skew 0.553 ns at the slow corner, ULPI skews 0.130 to 0.190 ns |
+| area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 3.49% | fail, utilization 57.8%; hold buffers 3.51% |
+| route-layers | no signal wire or via above Metal5 on the routed database | pass, 438,127 segments and 465,188 vias | pass, 445,293 segments and 476,497 vias |
+| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's, typical and slow corners | fail, 0.166 and 0.169 | fail, 0.156 and 0.158 |
+| pad-latency | repeat latency at the pads within 200 ns, the bench figure plus the slow-corner clock, pad and crossing delays of the final database, from the source PHY's edge plus 1.0 ns | pass, 182.1 ns down and 180.1 ns up, from the bench PHY's 2.0 ns | pass, 184.4 ns down and 182.0 ns up |
 | pad-load | board load at each bidirectional pad pin, the timer's load less the pin's own Liberty capacitance, within the pad cell's tables at the slow, typical and fast corners | pass, 10.000 pF on all 40 pins at every corner | pass, 10.000 pF on all 40 pins at every corner |
 
-Run 31's hand-off views were built and each read back once, and its clock report is
-runs/30_clock_report.rpt. The views of runs 36 and 37 were not built, since their sign-off runs
-failed.
+Run 31's clock report is runs/30_clock_report.rpt, which run 31 repeats, and run 40's is
+runs/40_clock_report.rpt. Run 40's hand-off views were built by `make signoff` and each read back once.
 
 ## 5. Mutant survivors
 
-The mutant check of run 36's sign-off run, on the RTL of main, catches 26 of 30 mutants drawn over all modules and 18
+The mutant check of run 40's sign-off run, on the RTL of main, catches 26 of 30 mutants drawn over all modules and 18
 of 20 in control logic, with the extra bench runs counted. The design's own twelve runs alone
 catch 25 of 30 over all modules, 83.3% against the 85% that binds at a release, and 18 of 20 in
 control logic. The six that survive are below, each with what it changes. None is proved
@@ -259,13 +217,10 @@ than 8 bytes.
 
 Release 1.0 is the database of run 31, built from commit 3ce4a1f, which carries the tag v1.0.
 `make signoff` on a clean checkout of the tag rebuilds it. Its sign-off verdict is SIGNOFF OPEN
-with 27 checks passed, with routing and electrical open on their `tool:` rows (section 2). The
-chip is not signed off. `make views` writes its hand-off views into build/views with a manifest:
-the GDS with seal ring and fill, a LEF abstract, Liberty models at the slow, typical and fast
-corners, the netlist with and without supply pins, SPEF at the three RC corners and the SDC of
-both modes. The pad list is doc/pad_list.rst, and the clock report is runs/30_clock_report.rpt,
-which run 31 repeats. Runs 25, 29 and 30, the earlier complete runs, and runs 36 and 37, main's
-layouts, are recorded in runs/ and are not released. Main's RTL carries the repairs of section
-2, and `make signoff` on main runs the flow of run 40, which has not yet reached a final
-database. Run 37's flow is that of commit 623c2da, and a clean checkout of the tag v1.0
-rebuilds the release.
+with 27 checks passed, with routing and electrical open on their `tool:` rows. `make views`
+writes its hand-off views into build/views with a manifest: the GDS with seal ring and fill, a
+LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without
+supply pins, SPEF at the three RC corners and the SDC of both modes. Its pad list is
+doc/pad_list.rst. Runs 25, 29 and 30, the earlier complete runs, and runs 36, 37 and 39, main's
+earlier layouts, are recorded in runs/. Main's RTL carries the repairs of section 2, and `make
+signoff` on main runs the flow of run 40.
