@@ -157,6 +157,11 @@ TopMetal2 of its ``tool:`` row. Setup read +0.081 ns and hold +0.053 ns, IR drop
 52.332 mW at full load, with no router or DRC violation. The bench took 60.7 s. Coverage and the
 mutant survivors are those of run 36, whose RTL is the same.
 
+The views were then built and each read back once, and the own checks ran into
+build/signoff/full_checks. Of these, area-report and idle-power fail, as in release 1.0, so make
+ended with an error. A CI rehearsal of ``.ci/run`` on a fresh clone of commit 4958e3d with an
+empty HOME passed in 71 minutes, beside the own checks.
+
 The table sets run 40 beside release 1.0 and main's last layout before it.
 
 ==============================  ====================  ====================  ====================

@@ -167,7 +167,7 @@ layout's groups (`signoff run signoff/fujisawa_hub.toml --only <groups> -j 10 --
 build/signoff/layout`), and the shift final repair of commit c3de380 ran on a copy of the build
 folder with BUILD_DIR set, whose results were copied into the clone's build before `make gds
 final-timing`. `make signoff THREADS=12` on commit 4958e3d then made the complete sign-off run,
-the views and the own checks. The commands of earlier runs are in their records.
+the views and the own checks, and ended with an error since area-report and idle-power fail. The commands of earlier runs are in their records.
 
 ## 4. Own checks
 
