@@ -82,7 +82,8 @@ Shift final repair (first)          reset pad buffered at       shift hold +0.05
 The shift repair's extraction read -0.149 ns of setup in the functional mode, which the
 functional final repair took to +0.093 ns by sizing alone. Its hold repair could not lift
 ``u_hub_a.u_microframe_timer.count_low[1]_reg/SCD``, whose clock arrived 0.45 ns after its
-launching flop's at the fast corner, and the shift final repair lifted it with hold buffers.
+launching flop's at the fast corner. The first shift final repair lifted it with hold buffers,
+and in the final one the clock leaf section moved that clock and left no hold violation.
 
 The shift final repair first ran without the clock leaf section of section 5. The final timing
 read setup +0.085 ns and hold +0.053 ns in both modes. The sign-off run of the layout's groups
