@@ -1090,9 +1090,8 @@ device or receives its answer. IN data with a good CRC16 is acknowledged to the 
 A complete split is answered with NYET until the transaction is done, then with the stored
 handshake (ACK, NAK, STALL), the stored data packet with its own CRC, or ERR after a timeout. The
 final answer is kept and given again to every complete split that repeats it. A kept answer is
-freed by the host's next start split to that endpoint in the same direction, by CLEAR_TT_BUFFER or
-RESET_TT, or at the owner's second microframe boundary after the answer. A start split that finds
-no free slot of its class takes the slot of a kept answer.
+freed by the host's next start split to that endpoint in the same direction, or by CLEAR_TT_BUFFER
+or RESET_TT. A start split that finds no free slot of its class takes the slot of a kept answer.
 
 7.3 Interrupt
 -------------

@@ -807,7 +807,7 @@ cycle after it is staged, so the staged flag opens the edge that takes the PID, 
 adds no cycle to the repeat path. The translator wakes on its owner's microframe tick for the frame
 start of section 5 and stays busy through its answer window (4,096 or 16,384 cycles) and the
 16-cycle control settle. A kept complete-split answer needs no busy term. It is given or freed at a
-split or a tick of the owner or at a translator request, each of which wakes the gate. A hub
+split or at a translator request, each of which wakes the gate. A hub
 controller's port reset is counted in microframes by the port event at each tick. Suspend and resume
 of a port are taken at the request's status stage, since there is no timer for them in this
 revision. The split trackers count no microframes. The drop at the eighth boundary is counted in

@@ -214,7 +214,6 @@ module transaction_translator
     .clk                (gated_clk),
     .rst_n              (rst_n),
     .owner              (owner),
-    .owner_tick         (owner_tick),
     .refuse_splits      (refuse_splits),
     .drop_splits        (drop_splits),
     .clear_buffer       (clear_buffer),

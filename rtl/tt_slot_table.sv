@@ -11,7 +11,6 @@ module tt_slot_table
 
   // Ownership and handover
   input  logic                                   owner,
-  input  logic                                   owner_tick,
   input  logic [HOSTS-1:0]                       refuse_splits,
   input  logic [HOSTS-1:0]                       drop_splits,
 
@@ -94,7 +93,6 @@ module tt_slot_table
   logic [SLOTS-1:0][3:0]  result_q;
   logic [SLOTS-1:0]       link_crc_q;
   logic [SLOTS-1:0]       discard_q;
-  logic [SLOTS-1:0]       age_q;
 
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] active;
@@ -347,9 +345,8 @@ module tt_slot_table
   // Slot state
   // --------------------------------------------------------------------------
 
-  // A kept answer is given again to a complete split that repeats it. It lives until a start
-  // split supersedes it or takes its slot, or until the owner's second microframe tick, since
-  // the host repeats a complete split within its microframe.
+  // A kept answer is given again to a complete split that repeats it, however late. It lives
+  // until a start split supersedes it or takes its slot, or the slot is released.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic release_slot;
     logic allocated;
@@ -359,7 +356,6 @@ module tt_slot_table
     logic reported;
     logic superseded;
     logic overwritten;
-    logic expired;
 
     // Dropped, left behind by an owner change, or cleared by the host
     assign release_slot = drop_splits[host_q[s]] | (host_q[s] != owner) | flush_q[s];
@@ -368,7 +364,6 @@ module tt_slot_table
     assign completed    = complete_valid & (complete_slot == 2'(s));
     assign answered     = final_answer & (hit_slot == 2'(s));
     assign reported     = report & (report_slot == 2'(s));
-    assign expired      = owner_tick & age_q[s];
 
     // A start split's data overwrites its slot even when the split is answered without it
     assign overwritten  = request_slot_valid & (request_slot == 2'(s)) & (request_kind != KIND_IN);
@@ -386,7 +381,6 @@ module tt_slot_table
         result_q[s]   <= 4'd0;
         link_crc_q[s] <= 1'b0;
         discard_q[s]  <= 1'b0;
-        age_q[s]      <= 1'b0;
       end else begin
         case (state_q[s])
           SLOT_FREE, SLOT_KEPT: begin
@@ -399,11 +393,8 @@ module tt_slot_table
               data_one_q[s] <= request_data_one;
               length_q[s]   <= request_length;
               discard_q[s]  <= 1'b0;
-            end else if (release_slot | superseded | expired) begin
+            end else if (release_slot | superseded) begin
               state_q[s] <= SLOT_FREE;
-            end
-            if (owner_tick) begin
-              age_q[s] <= 1'b1;
             end
           end
 
@@ -440,7 +431,6 @@ module tt_slot_table
               state_q[s] <= SLOT_RETIRE;
             end else if (reported) begin
               state_q[s] <= SLOT_KEPT;
-              age_q[s]   <= 1'b0;
             end
           end
 
@@ -454,7 +444,7 @@ module tt_slot_table
     end
   end
 
-  // A kept answer needs only the owner's ticks and splits, which open the gate themselves
+  // A kept answer waits only for splits and releases, which open the gate themselves
   assign busy = (|(~free & ~kept)) | (|flush_q) | decide_q | (|split_start) | (|split_done);
 
 endmodule

@@ -31,6 +31,21 @@
     return show(answer);
   endfunction
 
+  // A handshake by name, anything else as answer_text gives it
+  function automatic string answer_name(input bit got, input bytes_t answer);
+    string name;
+    if (!got || answer.size() != 1) return answer_text(got, answer);
+    case (answer[0])
+      ACK:     name = "ACK";
+      NAK:     name = "NAK";
+      NYET:    name = "NYET";
+      STALL:   name = "STALL";
+      ERR:     name = "ERR";
+      default: return answer_text(got, answer);
+    endcase
+    return $sformatf("%s (%02h)", name, answer[0]);
+  endfunction
+
   // wValue of CLEAR_TT_BUFFER: endpoint in bits 3:0, device address in 10:4, endpoint type in
   // 12:11 and direction in 15 (1 for IN)
   function automatic int tt_buffer_value(input int address, input int endpoint, input int endpoint_type,
@@ -200,6 +215,65 @@
                    $sformatf("bulk IN after the repeated complete split: next start split then %s, expected the device's next 64 bytes in PID %02h; device packets acknowledged %0d of 2",
                              answer_text(got, first), expected[0], device_bulk_in_sent(0) - serial));
     if (got && same(first, expected)) host_in_toggle[HOST_A][address][2] = expected[0] == DATA0 ? DATA1 : DATA0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Complete-split answer repeated microframes later
+  // --------------------------------------------------------------------------
+
+  // Host A again takes the data packet of a bulk IN complete split as corrupted, but repeats the
+  // complete split only after three of its microframe boundaries, as a host does whose schedule
+  // serves other endpoints first. Host A sends SOFs from here on and reads port 1's status from its
+  // hub once in each of those microframes, with no split to port 1.
+  task automatic late_complete_retry();
+    bytes_t       answer;
+    bytes_t       first;
+    bytes_t       retry;
+    bytes_t       expected;
+    bit           got;
+    bit           retry_got;
+    int           address;
+    int           serial;
+    int           sofs;
+    int           boundaries;
+    real          answered;
+    byte unsigned toggle;
+
+    // Host A's SOF grid, first SOF ahead of the start split
+    sofs = u_host_a.sofs_sent;
+    start_sof_a_at(10000.0);
+    while (u_host_a.sofs_sent == sofs) #(1000.0);
+
+    address  = address_of[HOST_A][0];
+    serial   = device_bulk_in_sent(0);
+    toggle   = host_in_toggle[HOST_A][address][2];
+    expected = data_packet(toggle, device_bulk_in_payload(0, serial));
+
+    host_split(HOST_A, 1'b0, 0, 2, IN, address, 2, 1'b0, nothing(), answer, got);
+    u_checks.check(got && is_handshake(answer, ACK),
+                   $sformatf("host A: start split of the bulk IN to be repeated late answered %s", answer_name(got, answer)));
+    complete_split(HOST_A, 0, 2, IN, address, 2, first, got);
+    answered = $realtime;
+    u_checks.check(got && same(first, expected),
+                   $sformatf("host A: first complete split of the bulk IN to be repeated late answered %s, expected 64 bytes in PID %02h",
+                             answer_name(got, first), toggle));
+
+    // Three boundaries, a status read in each microframe
+    sofs = u_host_a.sofs_sent;
+    for (int boundary = 1; boundary <= 3; boundary++) begin
+      while (u_host_a.sofs_sent < sofs + boundary) #(1000.0);
+      check_port_status(HOST_A, 0);
+    end
+
+    // Repeat of the lost answer
+    host_split(HOST_A, 1'b1, 0, 2, IN, address, 2, 1'b0, nothing(), retry, retry_got);
+    boundaries = u_host_a.microframes_between(answered, $realtime) - 1;
+    u_checks.judge(boundaries >= 3 && retry_got && same(retry, expected),
+                   $sformatf("bulk IN complete split repeated %0.1f us after its lost answer, past %0d of host A's microframe boundaries, answered %s, expected the kept 64 bytes in PID %02h",
+                             ($realtime - answered) / 1000.0, boundaries, answer_name(retry_got, retry), toggle));
+    u_checks.check_bytes(retry, expected, "host A: bulk IN complete split repeated microframes later, PID, data and CRC16");
+    u_checks.check_value(device_bulk_in_sent(0), serial + 1, "port 1: device packets acknowledged for one bulk IN and its late repeat");
+    if (retry_got && same(retry, expected)) host_in_toggle[HOST_A][address][2] = toggle == DATA0 ? DATA1 : DATA0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -549,12 +623,14 @@
       complete_split(HOST_A, 0, 2, IN, address, 2, answer, got);
       u_checks.check(got && same(answer, data_packet(host_in_toggle[HOST_A][address][2], device_bulk_in_payload(0, serial))),
                      $sformatf("host A: bulk IN after the domain reset completed with %s", answer_text(got, answer)));
+      if (got && answer.size() > 2 && packet_good(answer)) host_in_toggle[HOST_A][address][2] = answer[0] == DATA0 ? DATA1 : DATA0;
     end
     if (second_got && is_handshake(second, ACK)) begin
       complete_split(HOST_A, 0, 2, OUT, address, 1, second, second_got);
       u_checks.check(second_got && is_handshake(second, ACK) && device_bulk_out_count(0) == previous + 1
                      && same(device_bulk_out(0, previous), payload),
                      $sformatf("host A: bulk OUT after the domain reset completed with %s", answer_text(second_got, second)));
+      if (second_got && is_handshake(second, ACK)) host_out_toggle[HOST_A][address][1] = host_out_toggle[HOST_A][address][1] == DATA0 ? DATA1 : DATA0;
     end
   endtask
 
@@ -568,4 +644,7 @@
     tt_buffer_requests();
     reset_during_answer();
     mixed_slot_handover();
+
+    // Last, since host A's SOFs would move the timing of the cases above
+    late_complete_retry();
   endtask

@@ -106,9 +106,8 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - No bus reset from a host is detected, so remote wakeup and endpoint halt survive one (USB 2.0,
   9.1.1.5). The hub accepts SET_FEATURE ENDPOINT_HALT and GET_STATUS of endpoint 0x81 while it is
   not configured, and RESET_TT does not check that wValue is 0.
-- A kept complete-split answer is lost when another endpoint's start split takes its slot first,
-  and a repeat 125 to 250 us after the answer gets ERR. A SPLIT dropped without its token gets no
-  answer, so the host times out and retries.
+- A kept complete-split answer is lost when another endpoint's start split takes its slot first.
+  A SPLIT dropped without its token gets no answer, so the host times out and retries.
 - A host's PHY access waits while an answer is owed, for up to 127 ULPI cycles (2.1 us). At high
   speed a packet whose TXCMD DIR cuts is dropped, with no retry.
 - The bench checks of repair 6 and of the cache case of repair 1 pass also without the crossbar's
