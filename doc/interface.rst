@@ -644,8 +644,8 @@ disconnects the device. Idle LineState J (01) marks a full- or high-speed device
 K (10) a low-speed device, latched at connect.
 
 A port reset writes Function Control = 0x50 (high-speed transceiver, OpMode 10, TermSelect 0),
-which drives SE0. If LineState shows K for 32 consecutive cycles during the reset, the device is
-chirping. The chip then sends the hub chirp, one transmit of TXCMD 0x40 followed by 12 bytes
+which drives SE0. If LineState shows K for 32 consecutive cycles after the write of 0x50, the
+device is chirping. The chip then sends the hub chirp, one transmit of TXCMD 0x40 followed by 12 bytes
 alternating 0x00 and 0xFF and STP, and marks the device high speed. At the end of the reset the
 chip writes Function Control = 0x40 (high speed), 0x45 (full speed) or 0x46 (low speed). A connected
 port stays connected through its reset.

@@ -722,8 +722,9 @@ module ulpi_link
       in_reset_last   <= in_reset;
       line_state_last <= line_state;
 
-      // Consecutive cycles of one line state
-      if (line_state != line_state_last || in_reset != in_reset_last) begin
+      // Consecutive cycles of one line state. The count waits at zero until the write of 0x50
+      // has driven the reset's SE0, since until then a low-speed device's idle K is on the line.
+      if (line_state != line_state_last || in_reset != in_reset_last || reset_enter_pending) begin
         line_count <= 7'd0;
       end else if (line_count != 7'd127) begin
         line_count <= line_count + 1'b1;
@@ -746,8 +747,7 @@ module ulpi_link
         speed_offset <= connect_speed ^ SPEED_RESET;
       end
 
-      // The line count restarts in the reset's second cycle, and before that
-      // it still holds the K idle of a low-speed device
+      // In the reset's first cycle the line count still holds the idle K of a low-speed device
       if (port_reset && port_reset_last && !chirp_seen && !chirp_pending && device_chirp) begin
         chirp_pending <= 1'b1;
       end

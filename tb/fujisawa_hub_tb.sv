@@ -4361,7 +4361,7 @@ module fujisawa_hub_tb;
       "control_events":     begin u_checks.watchdog_ns = 0.8e6; run_control_events();     end
       "reset_cuts":         begin u_checks.watchdog_ns = 2.0e6; run_reset_cuts();         end
       "split_recovery":     begin u_checks.watchdog_ns = 3.0e6; run_split_recovery();     end
-      "hub_state":          begin u_checks.watchdog_ns = 2.0e6; run_hub_state();          end
+      "hub_state":          begin u_checks.watchdog_ns = 3.5e6; run_hub_state();          end
       default: u_checks.fail($sformatf("unknown test %s", test));
     endcase
     link_protocol_checks();

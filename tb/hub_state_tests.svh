@@ -438,6 +438,191 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Port reset of a low-speed device while the link is held
+  // --------------------------------------------------------------------------
+
+  // A PHY may take a low-speed TXCMD only once its SYNC is on the line, one byte at 1.5 Mb/s, and
+  // ULPI sets no bound on the NXT of a register command. A device chirp is 32 cycles of K, so a
+  // write of 0x50 held 40 cycles leaves time enough to take a low-speed device's idle K for one.
+  localparam int LOW_SPEED_BYTE_CYCLES = 320;
+  localparam int LATE_REGISTER_NXT     = 48;
+  localparam int LEAST_HELD_CYCLES     = 40;
+
+  function automatic void hold_status_stage(input int h, input real start_time);
+    if (h == HOST_A) u_host_a.status_at = start_time;
+    else             u_host_b.status_at = start_time;
+  endfunction
+
+  function automatic real status_ack_time(input int h);
+    return h == HOST_A ? u_host_a.ack_time : u_host_b.ack_time;
+  endfunction
+
+  // Function Control writes at d3
+  function automatic string function_control_writes(input int first);
+    string text;
+    text = "";
+    for (int i = first; i < u_device3.u_phy.register_writes; i++) begin
+      if (u_device3.u_phy.write_address[i] != 6'h04) continue;
+      if (text != "") text = {text, " "};
+      text = {text, $sformatf("%02h", u_device3.u_phy.write_value[i])};
+    end
+    return text;
+  endfunction
+
+  // Hub chirps at d3
+  function automatic int hub_chirps(input int first);
+    bytes_t packet;
+    int     count;
+    count = 0;
+    for (int i = first; i < tx_count(4); i++) begin
+      packet = tx_packet(4, i);
+      if (packet.size() > 1 && packet[0] == 8'hF0) count++;
+    end
+    return count;
+  endfunction
+
+  // Host h resets port 3's low-speed device. With on_keep_alive the status stage waits until the
+  // link's keep-alive waits for its NXT (Interface Specification, section 7.5), else the PHY
+  // raises NXT late for every register command. idle_delay is the time from the status stage ACK
+  // to the write of 0x50 on an idle link.
+  task automatic held_port_reset(input int h, input bit on_keep_alive, input real idle_delay, output bit low_speed);
+    string       label;
+    int          writes_before;
+    int          packets_before;
+    int          keep_alives_before;
+    int          keep_alives_at_write;
+    int          result;
+    real         acknowledged;
+    real         entered;
+    real         held;
+    real         lead;
+    real         limit;
+    logic [31:0] word;
+    bytes_t      data;
+    bytes_t      expected;
+    string       writes;
+    string       answered;
+    bit          described;
+
+    label              = on_keep_alive ? "reset on the keep-alive"
+                                       : $sformatf("reset with NXT %0d cycles after a register command", LATE_REGISTER_NXT);
+    writes_before      = phy_writes(4);
+    packets_before     = tx_count(4);
+    keep_alives_before = u_device3.u_phy.keep_alives;
+
+    // Request and status stage
+    if (on_keep_alive) begin
+      u_device3.u_phy.tx_start_wait = LOW_SPEED_BYTE_CYCLES;
+      hold_status_stage(h, $realtime + 2.0e6);
+      fork
+        hub(h, port_feature(1'b1, 2, FEATURE_PORT_RESET));
+        begin
+          limit = $realtime + 1.2e6;
+          while ($realtime < limit && !u_device3.u_phy.transmitting) @(posedge d3_clk);
+          hold_status_stage(h, 0.0);
+        end
+      join
+    end else begin
+      u_device3.u_phy.register_nxt_cycles = LATE_REGISTER_NXT;
+      hub(h, port_feature(1'b1, 2, FEATURE_PORT_RESET));
+    end
+    acknowledged = status_ack_time(h);
+
+    // Write of 0x50
+    limit = $realtime + 20000.0;
+    while ($realtime < limit && phy_writes(4) == writes_before) @(posedge d3_clk);
+    entered              = phy_writes(4) > writes_before ? phy_write_time(4, writes_before) : -1.0;
+    keep_alives_at_write = u_device3.u_phy.keep_alives;
+    u_device3.u_phy.tx_start_wait = 1;
+
+    held = (entered - acknowledged - idle_delay) / u_device3.u_phy.period_ns;
+    if (on_keep_alive) begin
+      lead = keep_alives_at_write > keep_alives_before
+             ? (acknowledged - u_device3.u_phy.keep_alive_time[keep_alives_before]) / u_device3.u_phy.period_ns : -1.0;
+      u_checks.judge(entered > 0.0 && keep_alives_at_write == keep_alives_before + 1 && lead > 0.0
+                     && held >= LEAST_HELD_CYCLES,
+                     $sformatf("placement: %s: port 3's keep-alive TXCMD %0.0f cycles before %s's status stage ACK, the write of 0x50 %0.0f cycles later than on an idle link, at least %0d",
+                               label, lead, host_name(h), held, LEAST_HELD_CYCLES));
+    end else begin
+      u_checks.judge(entered > 0.0 && keep_alives_at_write == keep_alives_before && held >= LEAST_HELD_CYCLES,
+                     $sformatf("placement: %s: %0d keep-alives on port 3, the write of 0x50 %0.0f cycles later than on an idle link, at least %0d",
+                               label, keep_alives_at_write - keep_alives_before, held, LEAST_HELD_CYCLES));
+    end
+
+    // Reset end
+    word  = 32'h0;
+    limit = $realtime + 400000.0;
+    do begin
+      #(2000.0);
+      host_control(h, hub_address[h], port_get_status(2), nothing(), result, data);
+      if (result == RESULT_OK && data.size() == 4) word = {data[3], data[2], data[1], data[0]};
+    end while ($realtime < limit && !(word[16 + CHANGE_RESET] && !word[STATUS_RESET]));
+    limit = $realtime + 5000.0;
+    while ($realtime < limit && phy_writes(4) < writes_before + 2) @(posedge d3_clk);
+    u_device3.u_phy.register_nxt_cycles = 1;
+    model_reset_done(h, 2);
+    hub(h, port_feature(1'b0, 2, FEATURE_C_PORT_RESET));
+    writes    = function_control_writes(writes_before);
+    low_speed = word[STATUS_LOW_SPEED] && !word[STATUS_HIGH_SPEED];
+
+    // The enumeration step is left out at the wrong speed, because the owner's packets are then
+    // repeated to the port and the low-speed device's PHY reports each as a fault
+    expected = device_descriptor(2);
+    while (expected.size() > 8) void'(expected.pop_back());
+    described = 1'b0;
+    answered  = "nothing, as the port is not at low speed";
+    if (low_speed) begin
+      device_control(h, 2, 0, get_descriptor(1, 8), result, data);
+      described = result == RESULT_OK && same(data, expected);
+      if (result == RESULT_ERROR) answered = "ERR";
+      else if (result != RESULT_OK) answered = $sformatf("result %0d", result);
+      else answered = bytes_text(data);
+    end
+
+    u_checks.judge(hub_chirps(packets_before) == 0 && writes == "50 46" && low_speed && described,
+                   $sformatf("%s: port 3 low-speed device: %0d hub chirps, Function Control written %s for 50 46, status %08h with LOW_SPEED %0d and HIGH_SPEED %0d, GET_DESCRIPTOR(device, 8) to address 0 through the translator answered %s",
+                             label, hub_chirps(packets_before), writes, word, word[STATUS_LOW_SPEED],
+                             word[STATUS_HIGH_SPEED], answered));
+  endtask
+
+  // Port 3's device is replaced by a low-speed function, which host h resets on an idle link,
+  // then on its keep-alive and then with a PHY late to raise NXT
+  task automatic check_low_speed_reset(input int h);
+    int  writes_before;
+    real seen;
+    real limit;
+    real idle_delay;
+    bit  low_speed;
+
+    // Low-speed device on port 3
+    plug(2, 1'b0);
+    model_disconnect(2);
+    wait_change(h, 2, 60000.0, seen);
+    check_port_status(h, 2);
+    hub(h, port_feature(1'b0, 2, FEATURE_C_PORT_CONNECTION));
+    u_device3.capability = SPEED_LOW;
+    u_device3.identity   = 11;
+    if (h == HOST_A) u_host_a.split_packet[3] = 8;
+    else             u_host_b.split_packet[3] = 8;
+    attach_device(2);
+
+    // Reset on an idle link, then address and configuration
+    writes_before = phy_writes(4);
+    request_reset(h, 2);
+    limit = $realtime + 20000.0;
+    while ($realtime < limit && phy_writes(4) == writes_before) @(posedge d3_clk);
+    u_checks.check(phy_writes(4) > writes_before, "port 3: no write of 0x50 after a reset on an idle link");
+    idle_delay = phy_writes(4) > writes_before ? phy_write_time(4, writes_before) - status_ack_time(h) : 0.0;
+    address_device(h, 2, LOW_SPEED_ADDRESS);
+
+    // A port left at the wrong speed is reset again on an idle link, so that the second case
+    // starts from a low-speed port
+    held_port_reset(h, 1'b1, idle_delay, low_speed);
+    if (!low_speed) reset_port(h, 2);
+    held_port_reset(h, 1'b0, idle_delay, low_speed);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -481,4 +666,5 @@
                              $sformatf(", the first on port %0d at %0.3f ns", power_fall_port, power_fall_time)));
 
     check_connect_after_domain_reset(owner[2]);
+    check_low_speed_reset(owner[2]);
   endtask

@@ -108,6 +108,9 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
   not configured, and RESET_TT does not check that wValue is 0.
 - A kept complete-split answer is lost when another endpoint's start split takes its slot first.
   A SPLIT dropped without its token gets no answer, so the host times out and retries.
+- The chirp count of a port reset starts when the write of 0x50 ends. A PHY that reports the
+  reset's SE0 more than 30 ULPI cycles after that write would still have a low-speed device's
+  idle K taken for a chirp.
 - A host's PHY access waits while an answer is owed, for up to 127 ULPI cycles (2.1 us). At high
   speed a packet whose TXCMD DIR cuts is dropped, with no retry.
 - The bench checks of repair 6 and of the cache case of repair 1 pass also without the crossbar's
