@@ -2141,6 +2141,18 @@ hold it.
        new owner's first reset, and both features keep their state (Interface Specification,
        sections 3, 4.2, 6.4). Directed tests in test=hub_state, test=split_recovery and
        test=reset_cuts.
+   * - 55e82b8
+     - ``tt_slot_table``, ``transaction_translator``
+     - A complete split repeated three microframes after its lost answer got ERR, since the kept
+       answer was freed at the owner's second microframe boundary. A kept answer now waits for a
+       split or a translator request (Interface Specification, section 7.2). Directed test in
+       test=split_recovery.
+   * - 1532e4f
+     - ``ulpi_link``
+     - A port reset of a low-speed device whose write of 0x50 was held by a transmit or a late NXT
+       took the device's idle K for a chirp, and the port came out at high speed. The chirp count
+       now starts after that write (Interface Specification, section 2.6). Directed test in
+       test=hub_state.
 
 Run 23 is built from commit 49f1c9f, run 24 from commit ffa6d70, run 25 from commit ad7d0cc, run
 26 from commit 3470fb5, run 27 from commit 6b34032 and run 28 from commit 573bb86.
