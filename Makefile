@@ -59,6 +59,7 @@ ECO_DB        := $(BUILD)/eco/eco.odb
 ECO_SHIFT_DB  := $(BUILD)/eco_shift/eco_shift.odb
 ECO_FUNC_DB   := $(BUILD)/eco_func/eco_func.odb
 ECO_FINAL_DB  := $(BUILD)/eco_final/eco_final.odb
+ECO_SKEW_DB   := $(BUILD)/eco_skew/eco_skew.odb
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 
 # Stages after placement read their own settings, which leaves the placed database alone
@@ -71,7 +72,7 @@ define openroad_stage
 	$(OPENROAD) -log $(@D)/$(1).log flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco eco-shift eco-func eco-final final-timing gds \
+.PHONY: all synth floorplan pads macros scan pdn global-place place stitch shift-timing cts shift-hold global-route route eco eco-shift eco-func eco-final eco-skew final-timing gds \
         check-floorplan picture layout-picture clean bench mutants model early check-placed clock-power ci signoff
 
 all: place
@@ -93,6 +94,7 @@ eco:          $(ECO_DB)
 eco-shift:    $(ECO_SHIFT_DB)
 eco-func:     $(ECO_FUNC_DB)
 eco-final:    $(ECO_FINAL_DB)
+eco-skew:     $(ECO_SKEW_DB)
 gds:          $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
@@ -184,13 +186,17 @@ $(ECO_FINAL_DB): $(ECO_FUNC_DB) $(call stamp,eco_final,eco_func,flow/eco_final.t
 	$(call openroad_stage,eco_final)
 	@cat $(@D)/reports/timing.rpt
 
+$(ECO_SKEW_DB): $(ECO_FINAL_DB) $(call stamp,eco_skew,eco_final,flow/eco_skew.tcl flow/routed_repair.tcl flow/repair_route.tcl flow/timing.tcl $(BACKEND) $(SDC))
+	$(call openroad_stage,eco_skew)
+	@cat $(@D)/reports/clock_window.rpt $(@D)/reports/timing.rpt
+
 # Both modes timed again on the last extraction, one session each
-FINAL_TIMING := $(BUILD)/eco_final/reports/func_timing.rpt $(BUILD)/eco_final/reports/shift_timing.rpt
+FINAL_TIMING := $(BUILD)/eco_skew/reports/func_timing.rpt $(BUILD)/eco_skew/reports/shift_timing.rpt
 
 final-timing: $(FINAL_TIMING)
 
-$(BUILD)/eco_final/reports/%_timing.rpt: $(ECO_FINAL_DB) $(call stamp,final_timing,eco_final,flow/final_timing.tcl flow/timing.tcl $(BACKEND) $(SDC) constraints/shift.sdc)
-	TIMING_MODE=$* $(OPENROAD) -log $(BUILD)/eco_final/$*_timing.log flow/final_timing.tcl > $(BUILD)/eco_final/$*_timing.out 2>&1 || { tail -20 $(BUILD)/eco_final/$*_timing.out; exit 1; }
+$(BUILD)/eco_skew/reports/%_timing.rpt: $(ECO_SKEW_DB) $(call stamp,final_timing,eco_skew,flow/final_timing.tcl flow/timing.tcl $(BACKEND) $(SDC) constraints/shift.sdc)
+	TIMING_MODE=$* $(OPENROAD) -log $(BUILD)/eco_skew/$*_timing.log flow/final_timing.tcl > $(BUILD)/eco_skew/$*_timing.out 2>&1 || { tail -20 $(BUILD)/eco_skew/$*_timing.out; exit 1; }
 	@cat $@ $(@D)/$*_clocks.rpt
 
 # ----------------------------------------------------------------------------
@@ -204,7 +210,7 @@ UNFILLED    := $(BUILD)/final/$(DESIGN)_unfilled.gds
 
 # The kit's fill script finds little room between routed wires and leaves Activ and GatPoly
 # unfilled, so an own fill in tiles gives the density rules their minimums
-$(FINAL_GDS): $(ECO_FINAL_DB) $(FINAL_TIMING) $(call stamp,gds,eco_final,flow/gds.tcl flow/gds.py flow/fill.py $(BACKEND))
+$(FINAL_GDS): $(ECO_SKEW_DB) $(FINAL_TIMING) $(call stamp,gds,eco_skew,flow/gds.tcl flow/gds.py flow/fill.py $(BACKEND))
 	$(call openroad_stage,gds)
 	$(KLAYOUT) -r flow/gds.py -rd build=$(abspath $(BUILD)) > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	$(KLAYOUT) -r flow/fill.py -rd input=$(abspath $(UNFILLED)) -rd output=$(abspath $@) \
@@ -270,5 +276,5 @@ include flow/views.mk
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pads $(BUILD)/macros $(BUILD)/scan \
 	       $(BUILD)/pdn $(BUILD)/place $(BUILD)/repair $(BUILD)/stitch $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt \
-	       $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_func $(BUILD)/eco_final $(BUILD)/final $(BUILD)/checks \
+	       $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_func $(BUILD)/eco_final $(BUILD)/eco_skew $(BUILD)/final $(BUILD)/checks \
 	       $(BUILD)/views $(BUILD)/views_damaged $(STAMPS)

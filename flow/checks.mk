@@ -6,7 +6,7 @@
 # Inputs of the checks. A damaged copy given on the command line replaces any of them.
 # A run of the checks writes under CHECKS alone and only reads its inputs.
 CHECK_DB    ?= $(BUILD)/final/$(DESIGN).odb
-CHECK_SPEF  ?= $(BUILD)/eco_final/eco_final.spef
+CHECK_SPEF  ?= $(BUILD)/eco_skew/eco_skew.spef
 CHECK_RTL   ?= rtl
 CHECK_SDC   ?= $(SDC)
 CHECKS      ?= $(BUILD)/checks

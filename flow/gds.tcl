@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-read_db $build/eco_final/eco_final.odb
+read_db $build/eco_skew/eco_skew.odb
 set block [ord::get_db_block]
 
 # Hold, clock and antenna cells added after the grid still have open supply pins
