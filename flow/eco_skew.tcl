@@ -13,9 +13,9 @@ source [file join [file dirname [info script]] repair_route.tcl]
 # the shift final repair are timed on placement estimates. Run 41's final extraction read a core
 # skew of 0.740 ns against the specification's 0.6 ns, between a flop on a mid-level buffer of
 # its gate's tree at 2.307 ns and a branch trimmed to 3.046 ns, and -0.079 ns of hold into a
-# lockup latch whose leaf had moved. This stage works in the functional mode on that extraction,
-# brings the core's sinks into a window around their mean, repairs what the changes leave and
-# routes the few nets that it changes.
+# lockup latch whose leaf had moved. This stage works in the functional mode on that extraction.
+# It gives slow clock pins a buffer of their own, brings the core's sinks into a window around
+# their mean, repairs what the changes leave and routes the few nets that it changes.
 open_stage eco_final
 set block [ord::get_db_block]
 
@@ -35,6 +35,102 @@ estimate_parasitics -placement
 read_corner_spef $build/eco_final/eco_final.spef
 timing_summary [stage_report eco_skew timing_before.rpt]
 clock_summary  [stage_report eco_skew clocks_before.rpt]
+
+# ----------------------------------------------------------------------------
+# Slow clock pins
+# ----------------------------------------------------------------------------
+
+# The functional repair gives far sinks a copy of their driver only below the tree builder's
+# buffers, and the shift final repair moves a leaf to the centroid of its sinks. Run 41's
+# sign-off read 262.1 ps at the typical corner on scan_chain2_lockup3, 1,461 um from a leaf that
+# had moved to five flops on the far side, 160 ps on those five, and 238 ps on two lockup
+# latches 749 um from a placement repair's buffer, against 150 ps. A copy of each driver fed from
+# its input, tried first, loaded the drivers above and put five other pins past the limit. Here
+# a register clock pin past 0.19 ns of slew at the slow corner, 136 ps at the typical corner by
+# this run's ratio of 1.40, gets a buffer beside it on its own net, shared with the slow pins
+# within 300 um, so that the long wire ends at a buffer's input. Each net that changes is
+# replaced by a new one, so that the extraction no longer annotates it and its parasitics come
+# from placement.
+set slow_pin_slew_ns  0.19
+set slow_group_um     300
+set slow_pin_buffer   sg13g2_buf_4
+
+proc manhattan_um {a b} {
+  expr {[ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]}
+}
+
+proc renew_net {net} {
+  set fresh [odb::dbNet_create [ord::get_db_block] [$net getName]_pins]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+
+# Slow pins by net
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slow_pin_slew_ns} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_pins [[$iterm getNet] getName] [list $iterm [[$iterm getInst] getLocation] $slew]
+}
+
+set slow_log [open [stage_report eco_skew slow_pins.rpt] w]
+set count 0
+dict for {net_name pins} $slow_pins {
+  set net [$block findNet $net_name]
+  set groups {}
+  foreach pin [lsort -real -decreasing -index 2 $pins] {
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[manhattan_um [lindex $groups $index 0 1] [lindex $pin 1]] <= $slow_group_um} {
+        lset groups $index [linsert [lindex $groups $index] end $pin]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $pin]
+    }
+  }
+
+  set net [renew_net $net]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      incr sum_x [lindex $pin 1 0]
+      incr sum_y [lindex $pin 1 1]
+    }
+    set name    clock_pins_[incr count]
+    set buffer  [odb::dbInst_create $block [[ord::get_db] findMaster $slow_pin_buffer] $name]
+    set fresh   [odb::dbNet_create $block ${name}_net]
+    $fresh setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $fresh
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $fresh
+      puts $slow_log [format "%-14s %-60s on %-48s slew %6.3f" $name \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $net_name [lindex $pin 2]]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+close $slow_log
+puts "eco_skew: $count slow clock pin groups on a buffer of their own"
+
+estimate_parasitics -placement
+read_corner_spef $build/eco_final/eco_final.spef
+timing_summary [stage_report eco_skew timing_pins.rpt]
 
 # ----------------------------------------------------------------------------
 # Core clock window
@@ -222,32 +318,67 @@ puts "eco_skew: [destroy_changed_wires $snapshot] cells new, resized or moved"
 # Route
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental -allow_congestion -congestion_report_file [stage_report eco_skew congestion.rpt]
+# Routes the changed nets, saves the stage and reads its extraction
+proc route_changes {} {
+  global build platform filler_cells antenna_diode
+  global_route -end_incremental -allow_congestion -congestion_report_file [stage_report eco_skew congestion.rpt]
 
-filler_placement $filler_cells
-detailed_route -output_drc [stage_report eco_skew drc.rpt] -output_maze $build/eco_skew/maze.log -verbose 1
-
-set round 0
-while {[check_antennas] > 0 && $round < 2} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file [stage_report eco_skew congestion_antennas.rpt]
   filler_placement $filler_cells
   detailed_route -output_drc [stage_report eco_skew drc.rpt] -output_maze $build/eco_skew/maze.log -verbose 1
+
+  set round 0
+  while {[check_antennas] > 0 && $round < 2} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file [stage_report eco_skew congestion_antennas.rpt]
+    filler_placement $filler_cells
+    detailed_route -output_drc [stage_report eco_skew drc.rpt] -output_maze $build/eco_skew/maze.log -verbose 1
+    incr round
+  }
+  write_antenna_report [stage_report eco_skew antennas.rpt]
+
+  save_stage eco_skew
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $build/eco_skew/eco_skew.spef
+  read_corner_spef $build/eco_skew/eco_skew.spef
+}
+
+# The worst hold slack over every path group
+proc worst_hold {} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 -corner fast] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+route_changes
+timing_summary [stage_report eco_skew timing_route.rpt]
+
+# The hold repair above times the renewed clock nets on placement estimates, and run 41's first
+# route of this stage put the padded flops' clocks 0.08 ns later than they read. Hold is repaired
+# again on the stage's own extraction, with the scan enable released, and the few buffers routed.
+set round 0
+unset_case_analysis [get_ports scan_en]
+while {[worst_hold] < 0 && $round < 2} {
+  set snapshot [placement_snapshot]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -placement
+  read_corner_spef $build/eco_skew/eco_skew.spef
+  repair_timing -hold -hold_margin $skew_hold_margin -max_utilization $max_utilization -verbose
+  legalize_changed $snapshot
+  puts "eco_skew: [destroy_changed_wires $snapshot] cells new, resized or moved on the extraction"
+  route_changes
   incr round
 }
-write_antenna_report [stage_report eco_skew antennas.rpt]
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-save_stage eco_skew
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco_skew/eco_skew.spef
-read_corner_spef $build/eco_skew/eco_skew.spef
 timing_summary [stage_report eco_skew timing.rpt]
 clock_summary  [stage_report eco_skew clocks.rpt]
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > [stage_report eco_skew hold_paths.rpt]
