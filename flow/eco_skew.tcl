@@ -216,76 +216,88 @@ set mean  [sinks_mean $sinks]
 set early [expr {$mean - $skew_half_window_ns}]
 set late  [expr {$mean + $skew_half_window_ns}]
 set skew_log [open [stage_report eco_skew clock_window.rpt] w]
-puts $skew_log [format "%d sinks, mean %.3f ns, window %.3f to %.3f ns, first %.3f ns, last %.3f ns" \
-  [llength $sinks] $mean $early $late [lindex $sinks 0 1] [lindex $sinks end 1]]
+set window_count 0
 
-# An early sink gets a cell of its own ahead of its clock pin, the smallest of the order that
-# brings it into the window
-set count 0
-foreach sink [core_sinks] {
-  lassign $sink pin arrival
-  if {$arrival >= $early} {
-    break
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst  [$iterm getInst]
-  set net   [$iterm getNet]
-  set name  clock_window_[incr count]
-  set pad   [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_cell_order 0]] $name]
-  set fresh [odb::dbNet_create $block ${name}_net]
-  $fresh setSigType CLOCK
-  $iterm disconnect
-  [$pad findITerm A] connect $net
-  [$pad findITerm X] connect $fresh
-  $iterm connect $fresh
-  $pad setLocation {*}[$inst getLocation]
-  $pad setPlacementStatus PLACED
-  foreach master [lrange $skew_cell_order 1 end] {
-    if {[get_property $pin arrival_max_rise] >= $early} {
+# One pass over the window. An early sink gets a cell of its own ahead of its clock pin, the
+# smallest of the order that brings it into the window. A late sink's delay cell then steps down
+# one size at a time, and a step that takes any sink below the window is taken back.
+proc clock_window {} {
+  global block early late skew_log skew_cell_order window_count
+  set sinks [core_sinks]
+  puts $skew_log [format "%d sinks, window %.3f to %.3f ns, first %.3f ns, last %.3f ns" \
+    [llength $sinks] $early $late [lindex $sinks 0 1] [lindex $sinks end 1]]
+
+  foreach sink $sinks {
+    lassign $sink pin arrival
+    if {$arrival >= $early} {
       break
     }
-    set previous [[$pad getMaster] getName]
-    replace_cell [get_cells $name] $master
-    if {[get_property $pin arrival_max_rise] > $late} {
-      replace_cell [get_cells $name] $previous
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    set net   [$iterm getNet]
+    set name  clock_window_[incr window_count]
+    set pad   [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_cell_order 0]] $name]
+    set fresh [odb::dbNet_create $block ${name}_net]
+    $fresh setSigType CLOCK
+    $iterm disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $fresh
+    $iterm connect $fresh
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    foreach master [lrange $skew_cell_order 1 end] {
+      if {[get_property $pin arrival_max_rise] >= $early} {
+        break
+      }
+      set previous [[$pad getMaster] getName]
+      replace_cell [get_cells $name] $master
+      if {[get_property $pin arrival_max_rise] > $late} {
+        replace_cell [get_cells $name] $previous
+        break
+      }
+    }
+    puts $skew_log [format "%s %s ahead of %s, %.3f to %.3f ns" $name [[$pad getMaster] getName] \
+      [get_full_name $pin] $arrival [get_property $pin arrival_max_rise]]
+  }
+
+  foreach sink [lreverse [core_sinks]] {
+    lassign $sink pin arrival
+    if {$arrival <= $late} {
       break
     }
+    set cell [sink_delay_cell $pin]
+    while {$cell ne "NULL" && [get_property $pin arrival_max_rise] > $late} {
+      set master [[$cell getMaster] getName]
+      set index  [lsearch -exact $skew_cell_order $master]
+      if {$index <= 0} {
+        break
+      }
+      replace_cell [get_cells [$cell getName]] [lindex $skew_cell_order [expr {$index - 1}]]
+      set first [lindex [core_sinks] 0 1]
+      if {$first < $early} {
+        replace_cell [get_cells [$cell getName]] $master
+        puts $skew_log [format "%s stays %s, since %s would take a sink to %.3f ns" [$cell getName] $master \
+          [lindex $skew_cell_order [expr {$index - 1}]] $first]
+        break
+      }
+      puts $skew_log [format "%s %s to %s for %s, now %.3f ns" [$cell getName] $master \
+        [lindex $skew_cell_order [expr {$index - 1}]] [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
   }
-  puts $skew_log [format "%s %s ahead of %s, %.3f to %.3f ns" $name [[$pad getMaster] getName] \
-    [get_full_name $pin] $arrival [get_property $pin arrival_max_rise]]
+
+  set sinks [core_sinks]
+  puts $skew_log [format "after: first %.3f ns, last %.3f ns, skew %.3f ns" [lindex $sinks 0 1] [lindex $sinks end 1] \
+    [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]]
 }
 
-# A late sink's delay cell then steps down one size at a time, and a step that takes any sink
-# below the window is taken back
-foreach sink [lreverse [core_sinks]] {
-  lassign $sink pin arrival
-  if {$arrival <= $late} {
-    break
-  }
-  set cell [sink_delay_cell $pin]
-  while {$cell ne "NULL" && [get_property $pin arrival_max_rise] > $late} {
-    set master [[$cell getMaster] getName]
-    set index  [lsearch -exact $skew_cell_order $master]
-    if {$index <= 0} {
-      break
-    }
-    replace_cell [get_cells [$cell getName]] [lindex $skew_cell_order [expr {$index - 1}]]
-    set first [lindex [core_sinks] 0 1]
-    if {$first < $early} {
-      replace_cell [get_cells [$cell getName]] $master
-      puts $skew_log [format "%s stays %s, since %s would take a sink to %.3f ns" [$cell getName] $master \
-        [lindex $skew_cell_order [expr {$index - 1}]] $first]
-      break
-    }
-    puts $skew_log [format "%s %s to %s for %s, now %.3f ns" [$cell getName] $master \
-      [lindex $skew_cell_order [expr {$index - 1}]] [get_full_name $pin] [get_property $pin arrival_max_rise]]
-  }
+proc outside_window {} {
+  global early late
+  set sinks [core_sinks]
+  expr {[lindex $sinks 0 1] < $early || [lindex $sinks end 1] > $late}
 }
 
-set sinks [core_sinks]
-puts $skew_log [format "after: first %.3f ns, last %.3f ns, skew %.3f ns" [lindex $sinks 0 1] [lindex $sinks end 1] \
-  [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]]
-close $skew_log
+puts $skew_log [format "mean %.3f ns" $mean]
+clock_window
 clock_summary [stage_report eco_skew clocks_window.rpt]
 
 # The new cells and nets get estimates before the repair inserts buffers, which stops with
@@ -356,15 +368,19 @@ proc worst_hold {} {
 route_changes
 timing_summary [stage_report eco_skew timing_route.rpt]
 
-# The hold repair above times the renewed clock nets on placement estimates, and run 41's first
-# route of this stage put the padded flops' clocks 0.08 ns later than they read. Hold is repaired
-# again on the stage's own extraction, with the scan enable released, and the few buffers routed.
+# The window and the hold repair above time the renewed clock nets on placement estimates. In
+# run 41 the route put the buffered slow pins 0.1 to 0.2 ns later than they read, and the
+# padded flops' hold 0.08 ns worse. The window and hold are taken again on the stage's own
+# extraction, with the scan enable released, and the few changed cells routed.
 set round 0
 unset_case_analysis [get_ports scan_en]
-while {[worst_hold] < 0 && $round < 2} {
+while {([worst_hold] < 0 || [outside_window]) && $round < 2} {
   set snapshot [placement_snapshot]
   remove_fillers
   global_route -start_incremental -allow_congestion
+  estimate_parasitics -placement
+  read_corner_spef $build/eco_skew/eco_skew.spef
+  clock_window
   estimate_parasitics -placement
   read_corner_spef $build/eco_skew/eco_skew.spef
   repair_timing -hold -hold_margin $skew_hold_margin -max_utilization $max_utilization -verbose
@@ -374,6 +390,7 @@ while {[worst_hold] < 0 && $round < 2} {
   incr round
 }
 set_case_analysis 0 [get_ports scan_en]
+close $skew_log
 
 # ----------------------------------------------------------------------------
 # Reports
