@@ -1628,7 +1628,7 @@ tree is built as follows.
      - As above, with the target lowered to the latest branch that has no delay cells where that
        lies under 3.30 ns.
 
-Four repair stages follow the route, and the table gives their order. None of them moves a cell
+Five repair stages follow the route, and the table gives their order. None of them moves a cell
 that it did not change, since each legalizes its new and resized cells with every other cell
 locked. In run 28 the shift repair legalized with every cell free and moved 2,676 cells to place 10
 buffers. Its reroute followed, no later stage timed the functional constraints, and sign-off read
@@ -1654,14 +1654,41 @@ buffers. Its reroute followed, no later stage timed the functional constraints, 
        buffers once more and routes the nets that it changed.
    * - Shift final repair
      - On the functional final repair's extraction, in a session with the shift constraints,
-       repairs hold once more with a margin of 0.05 ns and routes the nets that it changed.
+       gives far clock copies on full nets a feed of their own, moves leaf buffers far from slow
+       sinks to them, buffers slow pad inputs, repairs hold once more with a margin of 0.05 ns
+       and routes the nets that it changed.
+   * - Clock window repair
+     - On the shift final repair's extraction, in a session with the functional constraints,
+       buffers slow register clock pins on their own nets, brings the core clock's sinks within
+       0.27 ns of their mean arrival at the slow corner, repairs setup by sizing and hold by
+       buffers with a margin of 0.05 ns and routes the nets that it changed. Where its own
+       extraction reads a hold miss or a sink outside the window, it takes both again.
 
 The shift repair's route is a full global route with the layer adjustments of the global route
 stage, which goes on with a few overflowing edges, and a detailed route of only the nets without
 wires. The incremental global route that the repairs used up to run 25 spent 80 minutes around
 the dense bank in runs 26 and 27 and stopped with GRT-0232 in run 26, so only the two final
-repairs, with their few changed nets, route incrementally. A last step times both modes, one
-session each, on the shift final repair's extraction.
+repairs and the clock window repair, with their few changed nets, route incrementally. A last
+step times both modes, one session each, on the clock window repair's extraction.
+
+The clock window repair first gives every register clock pin past 0.19 ns of slew at the slow
+corner, 136 ps at the typical corner, an sg13g2_buf_4 beside it on its own net, shared with the
+slow pins within 300 um, so that a long clock wire ends at a buffer's input. The window then
+takes the core's flops and SRAM clock pins, as the clock report does (section 8.8). An early sink
+gets a delay cell of its own ahead of its clock pin, the smallest that brings it into the window.
+A late sink's nearest delay cell of the tree stage steps down one size at a time, and a step that
+takes any sink below the window is taken back. The window of 0.54 ns leaves 0.06 ns of the 0.6 ns
+limit to the extraction after its route. The buffered pins' nets are timed on placement
+estimates until then, and in run 41 their route put those pins 0.1 to 0.2 ns later, so the stage
+takes the window and the hold repair again on its own extraction, at most twice.
+
+In run 41 the shift final repair left a flop of ``u_descriptor_cache3`` on a mid-level buffer of
+its gate's tree at 2.307 ns and a trimmed directory entry of ``u_descriptor_cache2`` at 3.046 ns,
+a core skew of 0.740 ns. It had moved the far group's leaf 652 um to the centroid of five flops
+and a lockup latch 1,461 um apart, which left -0.079 ns of hold into that latch and 262.1 ps of
+slew on its clock pin at the typical corner. The clock window repair buffered 15 slow pins in 5
+groups, padded four early flops, stepped down three delay cells, and the clock report read a core
+skew of 0.578 ns. The record is runs/41_kept_answer_chirp_window.rst.
 
 The trim walks down the chain of delay cells below each gate and passes over the diodes that
 the route stage hangs on those nets. Up to run 28 a diode ended the walk, so the branch below
