@@ -63,3 +63,4 @@ run,record,instances,logic_cells,flops,stage,wns_ns,tns_ns,hold_ns,overflow,drc,
 37,37_repair_routes.rst,97282,41364,8362,sign-off (layout groups),-0.833,-9.571,0.051,0,0,1068756,58.5,the functional final repair's route lengthened the nets of its 28 resized cells; complete sign-off run stopped by hand after setup failed; --only run of the layout's groups SIGNOFF PARTIAL 20 passed; slack and clocks fail (7 clock pins up to 238.4 ps; shift port skew 1.300 ns); reset pad p2c slew 1.268 ns; not adopted
 39,39_wire_load_rebuild.rst,60567,41364,8362,functional final repair (flow; stopped by hand),-6.630,-950.911,-0.889,0,0,1097151,59.4,make signoff THREADS=12 from an empty build of dc766eb taking 868728b at the functional final repair; synthesis at the 50k wire-load model (60590 instances and 19209 buffers against run 36's 97305 and 55924); route stage -11.839 ns after the global route's diode step; the functional final repair's route detoured 90 nets in the center crossing; shift final repair and sign-off not run; not adopted
 40,40_gate_bank_room.rst,60567,41364,8362,sign-off,0.081,0.000,0.053,0,0,1045782,57.8,make global-route and make eco THREADS=12 with the flow of a394442 and run 39's stages to the power grid; then make signoff THREADS=12 from the shift repair with 5c92f05 and 39314d1; shift final repair of c3de380 (clock leaves) run on a copy of the build; SIGNOFF OPEN 27 passed with routing and electrical open on their tool: rows; core skew 0.553 ns; main's layout
+41,41_kept_answer_chirp_window.rst,60335,41182,8350,sign-off,0.071,0.000,0.050,0,0,1041331,57.6,make gds THREADS=12 from an empty build with the RTL of 55e82b8 and 1532e4f; shift final repair left hold -0.079 ns and core skew 0.740 ns; clock window repair of c221278 (last version run on a copy of the build) buffered 15 slow clock pins and padded or stepped 7 cells; SIGNOFF OPEN 27 passed with routing and electrical open on their tool: rows; core skew 0.578 ns; main's layout
