@@ -148,7 +148,7 @@ caught 26 of 30 and 18 of 20 in control, with the same six survivors as run 40. 
 run of section 3 was stopped after its clocks check failed, and a second, on commit ee47e61, was
 stopped once the own clock report had read 0.697 ns. Its layout groups had passed.
 
-The views were built and each read back once, and the own checks ran into build/signoff/full_checks. Scan shift passes on 2,088, 2,088, 2,087 and 2,087 flops, four-state, route-layers (444,245 segments and 473,695 vias), pad-latency (183.4 ns down, 181.7 ns up) and pad-load (10.000 pF) pass, and area-report fails on utilization, 57.6%. The idle power runs had not finished when this record was written.
+The views were built and each read back once, and the own checks ran into build/signoff/full_checks. Scan shift passes on 2,088, 2,088, 2,087 and 2,087 flops, four-state, route-layers (444,245 segments and 473,695 vias), pad-latency (183.4 ns down, 181.7 ns up) and pad-load (10.000 pF) pass, and area-report fails on utilization, 57.6%. Idle-power fails at 0.167 at the typical corner (2.628 of 15.751 mW) and 0.169 at the slow corner (2.174 of 12.834 mW), so make ended with an error.
 
 The table sets run 41 beside release 1.0 and run 40.
 
@@ -162,7 +162,7 @@ Clock pins over 150 ps          none                  none                  none
 Core clock, own report          3.134 ns, 0.571 ns    3.019 ns, 0.553 ns    3.040 ns, 0.578 ns
 Utilization                     56.7%                 57.8%                 57.6%
 Hold buffers                    3.49%                 3.51%                 3.26%
-Idle ratio, typical and slow    0.166, 0.169          0.156, 0.158          not measured
+Idle ratio, typical and slow    0.166, 0.169          0.156, 0.158          0.167, 0.169
 Pad latency, down and up        182.1, 180.1 ns *     184.4, 182.0 ns       183.4, 181.7 ns
 Static IR drop                  0.86%                 0.90%                 0.87%
 ==============================  ====================  ====================  ====================
@@ -181,4 +181,5 @@ Static IR drop                  0.86%                 0.90%                 0.87
 - The last version of the clock window repair ran on a copy of the build folder, not through
   make, and its stage folder was copied in. Its inputs' hashes match the stamps of commit
   c221278.
-- Utilization misses the 55% limit and the idle ratio the 0.15 limit, as in release 1.0.
+- Utilization misses the 55% limit and the idle ratio the 0.15 limit, as in release 1.0. The idle
+  ratio reads 0.011 above run 40's at both corners, and the cause was not traced.

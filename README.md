@@ -43,7 +43,7 @@ and flow figures from the runs recorded in [runs/](runs/), whose table is runs/r
 | Clock insertion from the pad | 3.5 ns or less | 3.134 ns core and 1.946 ns ULPI | 3.040 ns core and 2.060 ns ULPI |
 | Hold buffers | under 8% of cell area | 3.49% | 3.26% |
 | Signal routing layers | Metal1 to Metal5 | Metal1 to Metal5, router violations 0 | Metal1 to Metal5, router violations 0 |
-| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | not yet measured on run 41; run 40 read 15.6% at typical and 15.8% at slow |
+| Idle power, standard cells | at most 15% of full load | 16.6% at typical (2.598 of 15.619 mW) and 16.9% at slow (2.151 of 12.740 mW) | 16.7% at typical (2.628 of 15.751 mW) and 16.9% at slow (2.174 of 12.834 mW); run 40 read 15.6% and 15.8% |
 | Board load at the bidirectional pads | within the pad tables' 10 pF | 10.000 pF at every corner, own check pad-load | 10.000 pF at every corner, own check pad-load |
 | Static IR drop per core rail | 3% or less | 0.86% | 0.87% |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows | SIGNOFF OPEN, 27 passed; routing and electrical open on their `tool:` rows |
@@ -96,9 +96,10 @@ Open, each with its row in signoff/pending where the sign-off command judges it:
 - The routing check's top-layer rule counts the chip pins on the bond pads in TopMetal2. This is a
   `tool:` row, and the own check route-layers stands in. Both `tool:` rules were run again with
   signoff 1.6d on run 37's database and in the sign-off runs of runs 40 and 41, and read as before.
-- Idle power has not yet been measured on run 41 (run 40: 15.6% at typical, 15.8% at slow), against 15%, after four attempts
-  (runs/32_bank_leaves.rst, runs/35_release_counts_routed_trim.rst). Release 1.0 reads 16.6%
-  and 16.9%.
+- Idle power is 16.7% of full load at typical and 16.9% at slow in run 41, against 15%, after
+  four attempts (runs/32_bank_leaves.rst, runs/35_release_counts_routed_trim.rst). Release 1.0
+  reads 16.6% and 16.9%, and run 40 15.6% and 15.8%. Why run 41 reads 1.1 points above run 40
+  was not traced.
 - Utilization is 57.6% in run 41 against at most 55% on the fixed die of the freeze, and 56.7% in
   release 1.0. Reaching 55% needs less area in the buffers for the fanout limit, the clock trees
   and hold repair, and no attempt has been made since run 25.
@@ -197,7 +198,7 @@ specification asks and the command does not judge. Each was seen to fail on a da
 | clock-report | insertion, skew, SRAM clock pins and clock gates of each domain at the slow and fast corners | pass, core insertion 3.134 ns and skew 0.571 ns at the slow corner, ULPI skews 0.161 to 0.246 ns | pass, core insertion 3.040 ns and skew 0.578 ns at the slow corner, ULPI skews 0.155 to 0.217 ns |
 | area-report | hold buffer area under 8% of cell area, utilization at most 55% | fail, utilization 56.7%; hold buffers 3.49% | fail, utilization 57.6%; hold buffers 3.26% |
 | route-layers | no signal wire or via above Metal5 on the routed database | pass, 438,127 segments and 465,188 vias | pass, 444,245 segments and 473,695 vias |
-| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's, typical and slow corners | fail, 0.166 and 0.169 | not yet finished on run 41 |
+| idle-power | standard-cell power of test=idle's idle window at most 15% of the workload's, typical and slow corners | fail, 0.166 and 0.169 | fail, 0.167 and 0.169 |
 | pad-latency | repeat latency at the pads within 200 ns, the bench figure plus the slow-corner clock, pad and crossing delays of the final database, from the source PHY's edge plus 1.0 ns | pass, 182.1 ns down and 180.1 ns up, from the bench PHY's 2.0 ns | pass, 183.4 ns down and 181.7 ns up |
 | pad-load | board load at each bidirectional pad pin, the timer's load less the pin's own Liberty capacitance, within the pad cell's tables at the slow, typical and fast corners | pass, 10.000 pF on all 40 pins at every corner | pass, 10.000 pF on all 40 pins at every corner |
 
